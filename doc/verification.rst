@@ -1,0 +1,68 @@
+Verification
+============
+
+The block is verified at the top level, by one self-checking testbench
+(``tb/damselfly_qeq_tb.sv``) that drives all ports and compares every output
+with vectors from the bit-exact reference model (``model/``). The partitions
+are tested where they stand, inside the top. The model writes the vectors into
+``tests/cases/``, one folder for each run of the testbench, and those files are
+committed with the note that ``model/make_cases.py`` generated them.
+
+Test cases
+----------
+
+Each folder ``tests/cases/NAME`` holds plain ``$readmemh`` files, one value a
+line, with no comments.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - width
+     - contents
+   * - ``counts.hex``
+     - 32
+     - line counts of the five files below, in the order listed
+   * - ``stimulus.hex``
+     - 144
+     - what the bench sends, in order (opcode in bits 143:136)
+   * - ``charges.hex``
+     - 64
+     - every expected ``charge_data`` beat
+   * - ``reduce.hex``
+     - 256
+     - every expected ``reduce_out_data`` beat
+   * - ``status.hex``
+     - 128
+     - every expected status flit
+   * - ``home.hex``
+     - 128
+     - every expected home word sent in halo packets (x0 and p)
+
+.. list-table:: Stimulus opcodes
+   :header-rows: 1
+
+   * - opcode
+     - action
+   * - 0x01
+     - send bits 127:0 as one link flit, when a credit is held
+   * - 0x02
+     - offer bits 63:0 as one record on ``pair_data``
+   * - 0x03
+     - wait until every record offered so far has been taken, then wait
+       bits 31:0 more cycles
+   * - 0x00
+     - end of the stimulus
+
+The bench runs the stimulus in order. Link flits and records never overlap,
+and a record waits for the flits before it. The bench's tile router returns
+every home packet that the block sends as a halo packet with the same
+address, so halo word ``h`` equals home word ``h`` in each exchange, and the
+configuration sets ``halo_words`` to 128. The bench's reduction tree returns
+each partial beat unchanged, as the chip total of a chip of one tile, after a
+fixed wait.
+
+A case that writes the kernel table in the middle of a build first waits at
+least 600 cycles (opcode 0x03), so that every earlier record has been dealt,
+and a case that offers records before the configuration offers fewer than
+512, which the ingress FIFO holds while the dealer is disabled.
