@@ -79,9 +79,11 @@ In more detail the sequencer does the following for each step.
    Send charge, whose row values go east two to a beat. Send the status
    packet, and let the dealer go on.
 
-A system that is done has its α and β forced to 0, so its x, r and p stop
+A system that is done has its α and β forced to 0, so its x and r stop
 changing and it never divides zero by zero while the other system goes on.
-Its r·z and r·r partials are still computed and returned.
+Its direction then follows the formula with β = 0 and becomes z, and its p·q,
+r·z and r·r partials are still computed and returned. No division is made for
+a done system, so it never sets ``divisor_error``.
 
 The first direction is broadcast only after the init totals have returned.
 Each tile sends its init partials only after its own H·x0 is done, so when any
@@ -307,10 +309,14 @@ stored as follows.
      - own second
      - ``(e − 1024) >> 2``
      - ``e & 3``
-   * - ``e ≥ 2048``
+   * - ``2048 ≤ e < 3072``
      - other lane's second
      - ``(1023 − (e − 2048)) >> 2``
      - ``(1023 − (e − 2048)) & 3``
+   * - ``e ≥ 3072``
+     - other lane's first
+     - ``(1023 − (e − 3072)) >> 2``
+     - ``(1023 − (e − 3072)) & 3``
 
 Slot ``s`` of a word is bits ``32s+31:32s``. The spill thus fills the other
 lane's second macro from the top slot of its top word down, and the two
@@ -323,7 +329,12 @@ open-word register per lane and writes it when the lane has filled its last
 slot in it. Seal writes the open words. When both lanes' open words are the
 same word, as in the example, seal writes it once with both parts.
 
-A record that would take the total past 4,096 is dropped and counted.
+A record that would take the total past 4,096 is dropped and counted. The
+record count that the end-of-step record is checked against includes every
+record dealt in the step, atom records and dropped records too. The
+end-of-step record is not an entry, and its row, column and reserved bits are
+ignored. A row without an atom record keeps the x0 that the history gives it,
+but it is skipped by every pass.
 
 Lane pipeline
 ~~~~~~~~~~~~~
@@ -505,10 +516,10 @@ Clocks, resets and modes
 ------------------------
 
 There is one clock, ``clk``, at 900 MHz (1.111 ns), an eighth of the 7.2 Gb/s
-HBM3 pin rate. ``rst_n`` is synchronized in the north cap by
-``qeq_reset_sync`` (two stages, the only flip-flops off the scan chains) and
-distributed as a synchronous reset through pipeline registers, since no ASAP7
-scan flip-flop has an asynchronous reset. Clock gates are integrated clock
+HBM3 pin rate. ``rst_n`` is synchronized by ``qeq_reset_sync`` in channel c12, beside the
+pin (two stages, the only flip-flops off the scan chains), and distributed
+north and south as a synchronous reset through pipeline registers, since no
+ASAP7 scan flip-flop has an asynchronous reset. Clock gates are integrated clock
 gating cells behind ``qeq_clock_gate``, with their test enable on
 ``scan_en``.
 
@@ -531,7 +542,8 @@ registered at the pins with no logic between, since 600 ps leaves only about
 Floorplan
 ---------
 
-The die is a north-south strip. From north to south it holds the north cap
+The die is a north-south strip of about 160 × 875 um. From north to south
+it holds the north cap
 (reduction output, dividers, sequencer, ingress FIFO and dealer), partition
 0, channel c01, partition 1, channel c12, partition 2, channel c23, partition
 3, and the south cap (link unit, broadcast unit, history, egress). The

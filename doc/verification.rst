@@ -12,7 +12,7 @@ Test cases
 ----------
 
 Each folder ``tests/cases/NAME`` holds plain ``$readmemh`` files, one value a
-line, with no comments.
+line. The first line of each is a ``//`` comment that names the generator.
 
 .. list-table::
    :header-rows: 1

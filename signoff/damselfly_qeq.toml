@@ -1,0 +1,43 @@
+include = "signoff/damselfly_qeq.limits.toml"
+design = "designs/damselfly_qeq.json"
+patience = 4
+
+[files]
+synth = "build/damselfly_qeq/1_synth.v"
+odb = "build/damselfly_qeq/6_final.odb"
+gds = "build/damselfly_qeq/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/damselfly_qeq_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/damselfly_qeq_shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["tb/models/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "qeq_partition"
+lef = "build/qeq_partition/abstract/qeq_partition.lef"
+gds = "build/qeq_partition/6_final.gds"
+lib = { slow = "build/qeq_partition/abstract/qeq_partition_slow.lib", fast = "build/qeq_partition/abstract/qeq_partition_fast.lib" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops are swapped in after synthesis and stitched by location after placement"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+reason = "rst_n is asynchronous at the pin and passes the two-stage synchronizer before any other flip-flop"
