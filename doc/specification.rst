@@ -247,6 +247,14 @@ arrives, add the two, and register the sum. An output register drives
 ``reduce_out_data``. The up leg from the last partial at a ``pt_`` port to
 the north port is therefore five cycles at most, against the limit of six.
 
+Each divider captures its operands in the start cycle, normalizes the
+divisor and shifts the dividend with it in the next, runs eight cycles of two
+radix-4 digits on a carry-save remainder, takes the remainder's sign, and
+in the last cycle picks the truncated quotient, restores its sign and clamps.
+The result is ready exactly 12 cycles after the start. A start while the
+divider is busy is ignored, and a start in the cycle that the result is ready
+is taken.
+
 The down leg from ``reduce_in_data`` to α or β in use in partition 3 is an
 input register, the operand select, 12 divider cycles, the scalar register,
 one register in each channel, the partition's input register and its first
