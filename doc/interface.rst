@@ -300,8 +300,9 @@ A configuration payload flit is one register or table write:
      - reserved
      - ignored
 
-The block sends one status packet (type 3, length 1) at the end of every
-step, after the last charge beat has been taken.
+The block sends one status packet (type 3, length 1, address 0) at the end
+of every step, after the last charge beat has been taken. The home packets of
+one exchange leave in address order.
 
 .. list-table:: Status flit
    :header-rows: 1
@@ -423,8 +424,8 @@ during a solve changes nothing until the next build.
 Reduction link (north)
 ----------------------
 
-Four times in every iteration and three times outside the loop, the block
-sends one beat of four 64-bit partial sums (signed, 32 fraction bits, sum
+Twice in every iteration (product and update) and twice outside the loop
+(init and finish), the block sends one beat of four 64-bit partial sums (signed, 32 fraction bits, sum
 ``n`` in bits ``64n+63:64n``) on ``reduce_out_data`` with
 ``reduce_out_valid`` high for one cycle, and waits for one beat of chip totals
 on ``reduce_in_data``. The reduction tree returns the totals in the same

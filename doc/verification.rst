@@ -54,8 +54,9 @@ line. The first line of each is a ``//`` comment that names the generator.
    * - 0x00
      - end of the stimulus
 
-The bench runs the stimulus in order. Link flits and records never overlap,
-and a record waits for the flits before it. The bench's tile router returns
+The bench runs the stimulus strictly in order. Link flits and records never
+overlap, a record waits for the flits before it, and a flit waits for every
+record before it to be taken. The bench's tile router returns
 every home packet that the block sends as a halo packet with the same
 address, so halo word ``h`` equals home word ``h`` in each exchange, and the
 configuration sets ``halo_words`` to 128. The bench's reduction tree returns
