@@ -26,13 +26,27 @@
     "rtl/damselfly_qeq.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 1.111, "target_ns": 1.111}],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.111,
+      "target_ns": 1.111
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "bench": {
     "top": "damselfly_qeq_tb",
-    "files": ["tb/damselfly_qeq_tb.sv"],
+    "files": [
+      "tb/damselfly_qeq_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "plusargs": [
       "+test=workload",
@@ -47,13 +61,33 @@
       "+test=divide_zero",
       "+test=reset_traffic",
       "+test=reset_credit"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "model/qeq_model.py",
-  "macros": ["fakeram_256x128", "fakeram_256x64", "fakeram7_64x256", "qeq_partition"],
+  "macros": [
+    "fakeram_256x128",
+    "fakeram_256x64",
+    "fakeram7_64x256",
+    "qeq_partition"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/damselfly_qeq.tcl", "sdc": ["constraints/damselfly_qeq_func.sdc", "constraints/damselfly_qeq_shift.sdc"]},
-  "goal": {"figure": "bench_iteration_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": ["Argus: An Efficient Accelerator Design for Sparse Nonlinear Solver"]}
+  "flow": {
+    "config": "flow/damselfly_qeq.tcl",
+    "sdc": [
+      "constraints/damselfly_qeq_func.sdc",
+      "constraints/damselfly_qeq_shift.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_iteration_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "Argus: An Efficient Accelerator Design for Sparse Nonlinear Solver"
+    ]
+  }
 }

@@ -62,7 +62,8 @@
       "+test=divide_zero",
       "+test=reset_traffic",
       "+test=reset_credit"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "model/qeq_model.py",

@@ -1,0 +1,232 @@
+#!/usr/bin/env python3
+"""Four-state reset simulation of the top in Icarus."""
+
+import argparse
+import os
+import re
+import sys
+from pathlib import Path
+
+from latency_legs import ROOT, clock_gate_model, fail, run, sram_model, tail
+
+X_INPUTS = ("pair_valid", "charge_ready", "link_in_valid", "link_out_credit", "reduce_in_valid")
+CELL_FILES = ("asap7sc7p5t_AO_RVT_TT_201020.v", "asap7sc7p5t_INVBUF_RVT_TT_201020.v",
+              "asap7sc7p5t_OA_RVT_TT_201020.v", "asap7sc7p5t_SEQ_RVT_TT_220101.v",
+              "asap7sc7p5t_SIMPLE_RVT_TT_201020.v", "empty.v")
+
+DESCRIPTION = """\
+Starts damselfly_qeq from power-up with every flip-flop and memory unknown,
+holds rst_n low for 16 cycles with the clock running, and checks that no
+control output is unknown from the 12th rising edge after rst_n rises.
+The outputs pair_ready, charge_valid, link_out_valid, link_in_credit and
+reduce_out_valid are watched, with pt_valid and rv_valid of every partition
+and the sequencer's command valid. The inputs stay idle for a first window,
+then a configuration packet (two kernel table words, the iteration limit and
+the enable bit) and nine records of four atoms start one short step. A small
+router grants and returns credits and the reduction tree sends every beat
+back unchanged.
+
+Targets: the RTL by default; --via-yosys for the RTL as elaborated by Yosys
+(read_slang, proc), which Icarus parses where it can't parse the sources; or
+--netlist for synthesized or final netlists with the ASAP7 cell models.
+"""
+
+EPILOG = """\
+Exit status 1 on any unknown watched signal, a missing file, a build error,
+a run that does not finish, or a timeout. The last line is 'N passed,
+N failed', one item per watched signal in each window.
+
+Yosys turns if and case statements into multiplexers, so with --via-yosys an
+unknown select gives an unknown result, as in gates, where the RTL would
+take the else branch.
+
+Netlists: give the top netlist and the partition netlist, as in
+  --netlist TOP_NETLIST.v --netlist PARTITION_NETLIST.v
+A top with one port per bit is reached through a generated bus wrapper. The RVT cell models are copied for the LVT and SLVT names that the netlists
+use. Icarus runs without specify blocks, which makes the delayed timing-check
+signals plain copies.
+
+To see the check fail, leave one control input unknown throughout, for
+example --x-input pair_valid.
+"""
+
+
+def cell_models(netlists, build):
+    """Returns the cell model files, with LVT and SLVT copies of the RVT models where used."""
+    stdcell = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/asap7/verilog/stdcell"
+    files = [stdcell / name for name in CELL_FILES]
+    for path in files:
+        if not path.is_file():
+            fail(f"missing cell model {path}")
+    flavours = set()
+    for netlist in netlists:
+        flavours.update(re.findall(r"_ASAP7_75t_(SL|L)\b", netlist.read_text(errors="replace")))
+
+    # The copies leave out the UDPs, which the RVT files already define
+    for flavour in sorted(flavours):
+        text = "\n".join(path.read_text(errors="replace") for path in files)
+        text = re.sub(r"^\s*primitive\b.*?^\s*endprimitive\b", "", text, flags=re.S | re.M)
+        target = build / f"asap7_cells_{flavour}.v"
+        target.write_text(re.sub(r"_ASAP7_75t_R\b", f"_ASAP7_75t_{flavour}", text))
+        files.append(target)
+    return files
+
+
+def port_wrapper(netlists, build):
+    """Writes damselfly_qeq_ports, which gives the netlist's top the bus ports of the RTL."""
+    text = ""
+    for netlist in netlists:
+        match = re.search(r"^\s*module\s+damselfly_qeq\s*\(.*?^\s*endmodule", netlist.read_text(errors="replace"),
+                          re.S | re.M)
+        if match:
+            text = match.group(0)
+            break
+    if not text:
+        fail("no module damselfly_qeq in the netlists")
+
+    ports = {}
+    declaration = re.compile(r"^\s*(input|output)\s+(?:wire\s+)?(?:\[(\d+):(\d+)\]\s*)?([^;]+);", re.M)
+    for direction, high, low, names in declaration.findall(text):
+        for name in (part.strip() for part in names.split(",")):
+            bit = re.fullmatch(r"\\(\w+)\[(\d+)\]", name)
+            if bit:
+                base, index = bit.group(1), int(bit.group(2))
+                width = max(ports.get(base, (direction, 0, "bits"))[1], index + 1)
+                ports[base] = (direction, width, "bits")
+            elif high:
+                ports[name] = (direction, int(high) - int(low) + 1, "bus")
+            else:
+                ports[name] = (direction, 1, "scalar")
+
+    header = []
+    connections = []
+    for name, (direction, width, kind) in ports.items():
+        header.append(f"  {direction} {f'[{width - 1}:0] ' if width > 1 or kind != 'scalar' else ''}{name}")
+        if kind == "bits":
+            connections += [f"    .\\{name}[{index}] ({name}[{index}])" for index in range(width)]
+        else:
+            connections.append(f"    .{name}({name})")
+    target = build / "damselfly_qeq_ports.v"
+    target.write_text("module damselfly_qeq_ports (\n" + ",\n".join(header) + "\n);\n\n"
+                      "  damselfly_qeq core (\n" + ",\n".join(connections) + "\n  );\n\nendmodule\n")
+    return target
+
+
+def yosys_elaborate(rtl, models, build, timeout):
+    script = build / "elaborate.ys"
+    output = build / "damselfly_qeq_elaborated.v"
+    script.write_text(
+        f"read_verilog -sv -lib {' '.join(str(path) for path in models)}\n"
+        f"read_slang --keep-hierarchy --top damselfly_qeq --no-implicit-memories "
+        f"{' '.join(str(path) for path in rtl)}\n"
+        "hierarchy -check -top damselfly_qeq\n"
+        "proc\n"
+        "bwmuxmap\n"
+        "opt_clean\n"
+        f"write_verilog -noattr {output}\n")
+    log = build / "elaborate.log"
+    status = run(["yosys", "-q", "-l", str(log), "-s", str(script)], build / "elaborate.out", timeout)
+    if status is None:
+        fail(f"Yosys timed out after {timeout} s")
+    if status != 0:
+        print(tail(build / "elaborate.out"))
+        fail(f"Yosys elaboration failed, see {log}")
+    return output
+
+
+def main():
+    parser = argparse.ArgumentParser(description=DESCRIPTION, epilog=EPILOG,
+                                     formatter_class=argparse.RawDescriptionHelpFormatter)
+    target = parser.add_mutually_exclusive_group()
+    target.add_argument("--netlist", type=Path, action="append", default=[],
+                        help="Verilog netlist, repeated for the top and the partition")
+    target.add_argument("--via-yosys", action="store_true", help="simulate the RTL as elaborated by Yosys")
+    parser.add_argument("--x-input", choices=X_INPUTS, help="leave this input unknown throughout")
+    parser.add_argument("--idle-cycles", type=int, default=300, help="idle window after reset (default 300)")
+    parser.add_argument("--traffic-cycles", type=int, default=6000,
+                        help="longest traffic window (default 6000); it ends 100 cycles after the status packet")
+    parser.add_argument("--build", type=Path, default=ROOT / "build/own_checks/four_state",
+                        help="build folder (default build/own_checks/four_state)")
+    parser.add_argument("--timeout", type=int, default=1800,
+                        help="seconds allowed for each of elaboration, build and run (default 1800)")
+    arguments = parser.parse_args()
+
+    build = arguments.build.resolve()
+    build.mkdir(parents=True, exist_ok=True)
+    bench = ROOT / "tests/four_state/qeq_four_state_tb.sv"
+    sram_models = [ROOT / "tb/models/fakeram7_64x256.sv", sram_model("fakeram_256x128", build),
+                   sram_model("fakeram_256x64", build)]
+    for required in [bench] + sram_models + arguments.netlist:
+        if not required.is_file():
+            fail(f"missing {required}")
+
+    # Design sources by target
+    defines = []
+    if arguments.netlist:
+        netlists = [path.resolve() for path in arguments.netlist]
+        design = netlists + [port_wrapper(netlists, build)] + cell_models(netlists, build)
+        defines = ["-DNETLIST", "-gno-specify"]
+        label = "netlist " + ", ".join(str(path) for path in netlists)
+    else:
+        package = ROOT / "rtl/qeq_pkg.sv"
+        for required in (package, ROOT / "rtl/damselfly_qeq.sv", ROOT / "rtl/qeq_partition.sv"):
+            if not required.is_file():
+                fail(f"missing {required.relative_to(ROOT)}")
+        rtl = [package] + [path for path in sorted((ROOT / "rtl").glob("*.sv")) if path != package]
+        sram_models.append(clock_gate_model(build))
+        if arguments.via_yosys:
+            design = [yosys_elaborate(rtl, sram_models, build, arguments.timeout)]
+            label = "RTL as elaborated by Yosys"
+        else:
+            design = rtl
+            label = "RTL"
+
+    # Build
+    program = build / "qeq_four_state_tb.vvp"
+    command = ["iverilog", "-g2012", *defines, "-s", "qeq_four_state_tb", "-o", str(program), str(bench)]
+    command += [str(path) for path in design + sram_models]
+    log = build / "build.log"
+    status = run(command, log, arguments.timeout)
+    if status is None:
+        fail(f"Icarus build timed out after {arguments.timeout} s")
+    if status != 0:
+        text = log.read_text(errors="replace").splitlines()
+        errors = [line for line in text if re.search(r"error|assert|I give up", line, re.I)]
+        print("\n".join(errors[:30] or text[-30:]))
+        fail(f"Icarus build failed on the {label}, see {log}")
+
+    # Run
+    plusargs = [f"+idle_cycles={arguments.idle_cycles}", f"+traffic_cycles={arguments.traffic_cycles}"]
+    if arguments.x_input:
+        plusargs.append(f"+x_input={arguments.x_input}")
+    log = build / "run.log"
+    status = run(["vvp", "-n", str(program), *plusargs], log, arguments.timeout)
+    if status is None:
+        fail(f"simulation timed out after {arguments.timeout} s, see {log}")
+    text = log.read_text(errors="replace")
+    if "FOUR-STATE END" not in text:
+        print(tail(log))
+        fail(f"simulation ended without finishing (status {status}), see {log}")
+
+    # Results
+    print(f"target: {label}")
+    for line in re.findall(r"^NOTE (.*)$", text, re.M):
+        print(line)
+    print(f"{'window':8} {'signal':26} {'cycles':>6} {'unknown':>7} {'first at':>8}  result")
+    passed = 0
+    failed = 0
+    pattern = r"^XCHECK\s+(\w+) (.+?) checked (\d+) unknown (\d+) first (\d+)$"
+    for window, signal, checked, unknown, first in re.findall(pattern, text, re.M):
+        good = int(checked) > 0 and int(unknown) == 0
+        passed += good
+        failed += not good
+        first_text = first if int(unknown) else "-"
+        print(f"{window:8} {signal:26} {checked:>6} {unknown:>7} {first_text:>8}  {'pass' if good else 'FAIL'}")
+    if passed + failed == 0:
+        failed = 1
+    print(f"{passed} passed, {failed} failed")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
