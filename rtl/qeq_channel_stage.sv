@@ -1,0 +1,148 @@
+// Registers in one channel between two partitions: buses passing through,
+// the reset pipeline, and the partial-sum stage for the partition below.
+// Every north-south bus crosses a partition on M7 in one cycle and is caught
+// here. The stage in c23 only registers its partition's beat; the stages in
+// c12 and c01 add it to the sum from the channel below.
+module qeq_channel_stage
+  import qeq_pkg::*;
+#(
+  parameter int NORTH_PARTITIONS = 1,
+  parameter bit ADD_LOWER = 1'b1,
+  parameter int SOUTH_CONTROL_W = 1,
+  parameter int NORTH_CONTROL_W = 1
+) (
+  input  logic clk,
+
+  // Reset pipeline
+  input  logic reset_n_in,
+  output logic reset_n_out,
+
+  // Records and commands, travelling south
+  input  logic [3:NORTH_PARTITIONS] pr_valid_in,
+  input  logic [PR_W-1:0]           pr_data_in,
+  input  logic                      sc_valid_in,
+  input  command_t                  sc_command_in,
+  input  logic [63:0]               sc_data_in,
+  output logic [3:NORTH_PARTITIONS] pr_valid_out,
+  output logic [PR_W-1:0]           pr_data_out,
+  output logic                      sc_valid_out,
+  output command_t                  sc_command_out,
+  output logic [63:0]               sc_data_out,
+
+  // Direction bus, travelling north
+  input  logic                                db_valid_in,
+  input  logic                                db_kind_in,
+  input  logic [7:0]                          db_address_in,
+  input  logic [127:0]                        db_data_in,
+  input  logic [NORTH_PARTITIONS-1:0][1:0]    db_own_in,
+  output logic                                db_valid_out,
+  output logic                                db_kind_out,
+  output logic [7:0]                          db_address_out,
+  output logic [127:0]                        db_data_out,
+  output logic [NORTH_PARTITIONS-1:0][1:0]    db_own_out,
+
+  // Row values south, their ready north
+  input  logic [NORTH_PARTITIONS-1:0]         rv_valid_in,
+  input  logic [NORTH_PARTITIONS-1:0][63:0]   rv_data_in,
+  output logic [NORTH_PARTITIONS-1:0]         rv_valid_out,
+  output logic [NORTH_PARTITIONS-1:0][63:0]   rv_data_out,
+  input  logic [NORTH_PARTITIONS-1:0]         rv_ready_in,
+  output logic [NORTH_PARTITIONS-1:0]         rv_ready_out,
+
+  // Partial sums, travelling north
+  input  logic         pt_valid,
+  input  logic [255:0] pt_data,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic         lower_valid,
+  input  logic [255:0] lower_data,
+  /* verilator lint_on UNUSEDSIGNAL */
+  output logic         sum_valid,
+  output logic [255:0] sum_data,
+
+  // Control between the caps
+  input  logic [SOUTH_CONTROL_W-1:0] south_control_in,
+  output logic [SOUTH_CONTROL_W-1:0] south_control_out,
+  input  logic [NORTH_CONTROL_W-1:0] north_control_in,
+  output logic [NORTH_CONTROL_W-1:0] north_control_out
+);
+
+  // Reset pipeline
+  always_ff @(posedge clk) begin
+    reset_n_out <= reset_n_in;
+  end
+
+  // Qualifiers
+  always_ff @(posedge clk) begin
+    if (!reset_n_out) begin
+      pr_valid_out <= '0;
+      sc_valid_out <= 1'b0;
+      db_valid_out <= 1'b0;
+      rv_valid_out <= '0;
+      rv_ready_out <= '0;
+    end else begin
+      pr_valid_out <= pr_valid_in;
+      sc_valid_out <= sc_valid_in;
+      db_valid_out <= db_valid_in;
+      rv_valid_out <= rv_valid_in;
+      rv_ready_out <= rv_ready_in;
+    end
+  end
+
+  // Payloads
+  always_ff @(posedge clk) begin
+    if (|pr_valid_in)
+      pr_data_out <= pr_data_in;
+    if (sc_valid_in) begin
+      sc_command_out <= sc_command_in;
+      sc_data_out    <= sc_data_in;
+    end
+    if (db_valid_in) begin
+      db_kind_out    <= db_kind_in;
+      db_address_out <= db_address_in;
+      db_data_out    <= db_data_in;
+      db_own_out     <= db_own_in;
+    end
+    for (int p = 0; p < NORTH_PARTITIONS; p++) begin
+      if (rv_valid_in[p])
+        rv_data_out[p] <= rv_data_in[p];
+    end
+  end
+
+  // Control buses carry levels and pulses, so they have no enable
+  always_ff @(posedge clk) begin
+    if (!reset_n_out) begin
+      south_control_out <= '0;
+      north_control_out <= '0;
+    end else begin
+      south_control_out <= south_control_in;
+      north_control_out <= north_control_in;
+    end
+  end
+
+  // Partial sums
+  if (ADD_LOWER) begin : g_adder
+    qeq_partial_adder u_adder (
+      .clk         (clk),
+      .rst_n       (reset_n_out),
+      .pt_valid    (pt_valid),
+      .pt_data     (pt_data),
+      .lower_valid (lower_valid),
+      .lower_data  (lower_data),
+      .sum_valid   (sum_valid),
+      .sum_data    (sum_data)
+    );
+  end else begin : g_register
+    always_ff @(posedge clk) begin
+      if (!reset_n_out)
+        sum_valid <= 1'b0;
+      else
+        sum_valid <= pt_valid;
+    end
+
+    always_ff @(posedge clk) begin
+      if (pt_valid)
+        sum_data <= pt_data;
+    end
+  end
+
+endmodule
