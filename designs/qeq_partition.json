@@ -6,6 +6,7 @@
     "rtl/qeq_sram_256x64.sv",
     "rtl/qeq_sram_64x256.sv",
     "rtl/qeq_clock_gate.sv",
+    "rtl/qeq_multiplier.sv",
     "rtl/qeq_kernel_unit.sv",
     "rtl/qeq_matrix_lane.sv",
     "rtl/qeq_partial_sum_bank.sv",
@@ -30,9 +31,12 @@
     "top": "damselfly_qeq_tb",
     "files": [
       "rtl/qeq_reset_sync.sv",
+      "rtl/qeq_register_fifo.sv",
+      "rtl/qeq_partial_adder.sv",
       "rtl/qeq_ingress_fifo.sv",
       "rtl/qeq_dealer.sv",
       "rtl/qeq_sequencer.sv",
+      "rtl/qeq_leading_zero_count.sv",
       "rtl/qeq_divider.sv",
       "rtl/qeq_reduction_unit.sv",
       "rtl/qeq_channel_stage.sv",

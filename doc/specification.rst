@@ -240,6 +240,23 @@ dealing again. Likewise the sequencer waits ``BUS_SETTLE`` = 8 cycles after
 the last word of an exchange has left the broadcast unit before it sends the
 next command.
 
+The configuration registers live in the link unit. Enable, tolerance and
+iteration limit reach the north cap through the channel registers. The
+sequencer samples tolerance and iteration limit when it issues build, and
+the broadcast unit samples ``halo_words`` when build passes partition 3.
+Seal is sent ``TABLE_DRAIN`` cycles after the end-of-step record has been
+taken. The β divisions run after every update for each system not yet done,
+even when the loop then stops, so they can set ``divisor_error``. Charge
+carries μ in both halves of ``sc_data``. The status bits gather over one step
+and are cleared once its status packet has been sent.
+
+Halo words are written to the copies whenever the copies are not being read.
+The broadcast unit closes its halo gate when an exchange completes, and opens
+it again on any command other than init or product as seen at partition 3.
+The history unit forms one x0 word every five to six cycles, since a fill
+count of 2 needs two reads a word, so the start phase takes about 700 cycles
+of each step.
+
 The reduction unit adds the partials on their way north. The stage in
 channel c23 registers partition 3's beat. The stages in c12 and c01 and the
 north cap each hold their own partition's beat until the beat from below
