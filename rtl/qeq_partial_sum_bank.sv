@@ -1,0 +1,76 @@
+// Partial sums of one lane's 32 rows, both systems, accumulated in place
+module qeq_partial_sum_bank (
+  input  logic        clk,
+  input  logic        reset_n,
+  input  logic        scan_en,
+  input  logic        clear,
+  input  logic        next_valid,
+  input  logic [4:0]  next_row,
+  input  logic [31:0] term_s,
+  input  logic [31:0] term_t,
+  output logic [63:0] row_data
+);
+
+  logic [31:0] row_select;
+  logic        accumulate;
+  logic        clearing;
+  logic [63:0] selected [32];
+  logic [32:0] total_s;
+  logic [32:0] total_t;
+  logic [63:0] next_sum;
+
+  // Row select, one cycle ahead of the add
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      accumulate <= 1'b0;
+      clearing <= 1'b0;
+    end else begin
+      accumulate <= next_valid;
+      clearing <= clear;
+    end
+    row_select <= 32'd1 << next_row;
+  end
+
+  // Selected row
+  always_comb begin
+    row_data = '0;
+    for (int row = 0; row < 32; row++) begin
+      row_data = row_data | selected[row];
+    end
+  end
+
+  // Saturating add
+  assign total_s = {row_data[31], row_data[31:0]} + {term_s[31], term_s};
+  assign total_t = {row_data[63], row_data[63:32]} + {term_t[31], term_t};
+
+  always_comb begin
+    next_sum[31:0] = total_s[31:0];
+    if (total_s[32] != total_s[31]) begin
+      next_sum[31:0] = {total_s[32], {31{~total_s[32]}}};
+    end
+    next_sum[63:32] = total_t[31:0];
+    if (total_t[32] != total_t[31]) begin
+      next_sum[63:32] = {total_t[32], {31{~total_t[32]}}};
+    end
+  end
+
+  // Rows, each behind its own clock gate
+  for (genvar row = 0; row < 32; row++) begin : g_row
+    logic        row_clk;
+    logic [63:0] sum;
+
+    qeq_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (clearing | (accumulate & row_select[row])),
+      .scan_en   (scan_en),
+      .gated_clk (row_clk)
+    );
+
+    always_ff @(posedge row_clk) begin
+      sum <= clearing ? 64'd0 : next_sum;
+    end
+
+    assign selected[row] = {64{row_select[row]}} & sum;
+  end
+
+endmodule
