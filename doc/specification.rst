@@ -338,10 +338,6 @@ stored as follows.
      - other lane's second
      - ``(1023 − (e − 2048)) >> 2``
      - ``(1023 − (e − 2048)) & 3``
-   * - ``e ≥ 3072``
-     - other lane's first
-     - ``(1023 − (e − 3072)) >> 2``
-     - ``(1023 − (e − 3072)) & 3``
 
 Slot ``s`` of a word is bits ``32s+31:32s``. The spill thus fills the other
 lane's second macro from the top slot of its top word down, and the two
@@ -354,7 +350,9 @@ open-word register per lane and writes it when the lane has filled its last
 slot in it. Seal writes the open words. When both lanes' open words are the
 same word, as in the example, seal writes it once with both parts.
 
-A record that would take the total past 4,096 is dropped and counted. The
+A lane holds at most 3,072 entries, its own two macros and the other lane's
+second. A record that would take the total past 4,096, or its lane past
+3,072, is dropped and counted. The
 record count that the end-of-step record is checked against includes every
 record dealt in the step, atom records and dropped records too. The
 end-of-step record is not an entry, and its row, column and reserved bits are

@@ -9,6 +9,7 @@ HOME_WORDS = 128
 PARTITIONS = 4
 LIST_CAPACITY = 4096
 MACRO_ENTRIES = 1024
+LANE_LIMIT = 3 * MACRO_ENTRIES
 FIFO_DEPTH = 512
 ELEMENT_BASE = 224
 CLASS_END_OF_STEP = 15
@@ -96,12 +97,11 @@ def list_slot(lane, entry):
     if entry < 2 * MACRO_ENTRIES:
         return f"L{lane}b", (entry - MACRO_ENTRIES) >> 2, entry & 3
 
-    # A spill past 1,024 entries goes on down through the other lane's first macro.
-    # The specification's table stops at the second macro, so this continuation is our rule.
-    position = 2 * MACRO_ENTRIES - 1 - (entry - 2 * MACRO_ENTRIES)
-    macro = f"L{1 - lane}b" if position >= MACRO_ENTRIES else f"L{1 - lane}a"
-    position %= MACRO_ENTRIES
-    return macro, position >> 2, position & 3
+    # A spill fills the other lane's second macro from its top slot down.
+    position = MACRO_ENTRIES - 1 - (entry - 2 * MACRO_ENTRIES)
+    if position < 0:
+        raise ValueError(f"lane {lane} holds at most {LANE_LIMIT} entries")
+    return f"L{1 - lane}b", position >> 2, position & 3
 
 
 def decode_record(record):
@@ -131,7 +131,7 @@ class Partition:
         self.dropped = 0
 
     def append(self, lane, entry):
-        if sum(self.counts) >= LIST_CAPACITY:
+        if sum(self.counts) >= LIST_CAPACITY or self.counts[lane] >= LANE_LIMIT:
             self.dropped += 1
             return
         macro, word, slot = list_slot(lane, self.counts[lane])

@@ -132,10 +132,8 @@ def test_spill_layout():
     assert model.list_slot(1, 2048) == ("L0b", 255, 3)
     assert [model.list_slot(1, entry) for entry in (2044, 2045, 2046)] == [("L1b", 255, slot) for slot in range(3)]
     assert model.list_slot(0, 3071) == ("L1b", 0, 0)
-    assert model.list_slot(0, 3072) == ("L1a", 255, 3)
-    assert model.list_slot(0, 4095) == ("L1a", 0, 0)
 
-    for lane_counts in ((2049, 2047), (2050, 2046), (2112, 1984), (1984, 2112), (3500, 596), (0, 4096)):
+    for lane_counts in ((2049, 2047), (2050, 2046), (2112, 1984), (1984, 2112), (3072, 1024), (1024, 3072)):
         partition = model.Partition(0)
         for lane, count in enumerate(lane_counts):
             for number in range(count):
@@ -146,17 +144,23 @@ def test_spill_layout():
         partition.append(1, 0)
         assert partition.dropped == 1
 
+    partition = model.Partition(0)
+    for number in range(3073):
+        partition.append(0, number)
+    assert partition.counts == [3072, 0] and partition.dropped == 1
+
 
 def test_capacity_keeps_atom_row_state():
     table = two_atom_table()
     values = [make_cases.record(0, 0, 0)]
-    values += [make_cases.record(0, 1, 0, 40 << 17) for _ in range(4095)]
+    values += [make_cases.record(0, 1, 0, 40 << 17) for _ in range(2047)]
+    values += [make_cases.record(4, 5, 0, 40 << 17) for _ in range(2048)]
     values += [make_cases.record(4, 4, 1), make_cases.end_of_step(4097)]
     stimulus = configuration(table, limit=0) + records(values) + [0]
     block = model.run_stimulus(stimulus)
     report = block.steps[0]
     assert report["dropped"] == 1 and report["atoms"] == 2 and not report["count_mismatch"]
-    assert report["lanes"][0] == [4096, 0]
+    assert report["lanes"][0] == [2048, 2048]
     assert (block.outputs["status"][0] >> 32) & 0xFFFF == 1
 
 

@@ -246,7 +246,15 @@ module qeq_kernel_unit
     list_write = '0;
     list_write_address = entry_address;
     list_write_data = open_word[lane];
-    list_write_data[32*slot +: 32] = new_entry;
+
+    // Constant slot indices only: Yosys writes a variable part-select on the left
+    // side as a shift that simulates wrongly, which breaks the mutant runs
+    for (int word_slot = 0; word_slot < 4; word_slot++) begin
+      if (slot == word_slot[1:0]) begin
+        list_write_data[32*word_slot +: 32] = new_entry;
+      end
+    end
+
     if (seal_lane0 && open_present[0]) begin
       list_write[open_macro[0]] = 1'b1;
       list_write_address = open_address[0];
