@@ -678,10 +678,12 @@ are alike, and only their valid and ``own`` wires differ at the top.
      - 8
      - scan chain outputs
 
-``rv_ready`` is sampled into the partition's edge register: the partition
-sends a row value in a cycle only if ``rv_ready`` was high in the cycle
-before. The top keeps enough room behind ``rv_ready`` for the values already
-on their way.
+``rv_ready`` is sampled into the partition's edge register, and ``rv_valid``
+comes from a flip-flop, so the partition sends a row value in a cycle only if
+``rv_ready`` was high two cycles before. A row that meets a low ``rv_ready``
+is issued again, with every younger row, once ``rv_ready`` returns, so the
+values keep their row order. The top keeps enough room behind ``rv_ready``
+for the values already on their way, and holds it high while it has room.
 
 Commands
 ~~~~~~~~
