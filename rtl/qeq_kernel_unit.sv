@@ -126,7 +126,6 @@ module qeq_kernel_unit
     .A_WIDTH      (32),
     .B_WIDTH      (19),
     .B_SIGNED     (1'b0),
-    .CHUNK_WIDTH  (10),
     .RESULT_WIDTH (53)
   ) u_interpolate (
     .clk     (clk),

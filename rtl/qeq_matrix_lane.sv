@@ -299,7 +299,6 @@ module qeq_matrix_lane
     .A_WIDTH      (32),
     .B_WIDTH      (18),
     .B_SIGNED     (1'b0),
-    .CHUNK_WIDTH  (9),
     .RESULT_WIDTH (50)
   ) u_multiply_s (
     .clk     (clk),
@@ -313,7 +312,6 @@ module qeq_matrix_lane
     .A_WIDTH      (32),
     .B_WIDTH      (18),
     .B_SIGNED     (1'b0),
-    .CHUNK_WIDTH  (9),
     .RESULT_WIDTH (50)
   ) u_multiply_t (
     .clk     (clk),

@@ -1,9 +1,11 @@
-// Two-stage signed multiplier that also adds a constant (a * b + addend)
+// Two-stage multiplier, product = a * b + addend. The first stage forms radix-4
+// Booth partial products of the signed a and reduces them with a carry-save tree
+// to a sum and a carry row, which it registers. The second stage adds the two rows
+// and the addend with one carry-save level and a single carry-propagate adder.
 module qeq_multiplier #(
   parameter int A_WIDTH = 32,
   parameter int B_WIDTH = 32,
   parameter bit B_SIGNED = 1'b1,
-  parameter int CHUNK_WIDTH = 8,
   parameter int RESULT_WIDTH = A_WIDTH + B_WIDTH
 ) (
   input  logic                           clk,
@@ -13,50 +15,113 @@ module qeq_multiplier #(
   output logic signed [RESULT_WIDTH-1:0] product
 );
 
-  localparam int CHUNKS = (B_WIDTH + CHUNK_WIDTH - 1) / CHUNK_WIDTH;
-  localparam int PADDED_WIDTH = CHUNKS * CHUNK_WIDTH;
-  localparam int PARTIAL_WIDTH = A_WIDTH + CHUNK_WIDTH + 1;
+  // An unsigned b needs one more bit so that its top digit sees a zero sign
+  localparam int B_EXTENDED = B_WIDTH + (B_SIGNED ? 0 : 1);
+  localparam int DIGITS = (B_EXTENDED + 1) / 2;
+  localparam int ROWS = DIGITS + 1;
 
-  logic        [PADDED_WIDTH-1:0]  b_padded;
-  logic [CHUNKS-1:0][CHUNK_WIDTH:0]     slice;
-  logic [CHUNKS-1:0][PARTIAL_WIDTH-1:0] partial;
-  logic signed [RESULT_WIDTH-1:0]  addend_stage;
-  logic signed [RESULT_WIDTH-1:0]  total;
+  function automatic int rows_at(input int level);
+    int count;
+    count = ROWS;
+    for (int step = 0; step < level; step++) begin
+      count = (count / 3) * 2 + (count % 3);
+    end
+    return count;
+  endfunction
 
-  // Slices of b
+  function automatic int tree_levels();
+    int level;
+    level = 0;
+    while (rows_at(level) > 2) begin
+      level++;
+    end
+    return level;
+  endfunction
+
+  localparam int LEVELS = tree_levels();
+
+  // Booth digits of b
+  logic [2*DIGITS:0]       b_bits;
+  logic [RESULT_WIDTH-1:0] a_wide;
+
   if (B_SIGNED) begin : g_signed_b
-    assign b_padded = PADDED_WIDTH'($signed(b));
+    assign b_bits = {(2*DIGITS)'($signed(b)), 1'b0};
   end else begin : g_unsigned_b
-    assign b_padded = PADDED_WIDTH'(b);
+    assign b_bits = {(2*DIGITS)'(b), 1'b0};
   end
 
-  // Only the top slice of a signed b carries the sign
-  for (genvar chunk = 0; chunk < CHUNKS; chunk++) begin : g_slice
-    if (B_SIGNED && chunk == CHUNKS - 1) begin : g_top
-      assign slice[chunk] = {b_padded[PADDED_WIDTH-1], b_padded[chunk*CHUNK_WIDTH +: CHUNK_WIDTH]};
-    end else begin : g_plain
-      assign slice[chunk] = {1'b0, b_padded[chunk*CHUNK_WIDTH +: CHUNK_WIDTH]};
-    end
-  end
+  assign a_wide = RESULT_WIDTH'(a);
 
-  // Partial products
-  always_ff @(posedge clk) begin
-    for (int chunk = 0; chunk < CHUNKS; chunk++) begin
-      partial[chunk] <= a * $signed(slice[chunk]);
-    end
-    addend_stage <= addend;
-  end
+  // Partial products, each a one's complement with its +1 in the last row
+  logic [RESULT_WIDTH-1:0] tree [LEVELS+1][ROWS];
+  logic [RESULT_WIDTH-1:0] negate_row;
 
-  // Weighted sum
   always_comb begin
-    total = addend_stage;
-    for (int chunk = 0; chunk < CHUNKS; chunk++) begin
-      total = total + (RESULT_WIDTH'($signed(partial[chunk])) <<< (chunk * CHUNK_WIDTH));
+    negate_row = '0;
+    for (int digit = 0; digit < DIGITS; digit++) begin
+      negate_row[2*digit] = b_bits[2*digit+2];
     end
   end
 
+  for (genvar digit = 0; digit < DIGITS; digit++) begin : g_digit
+    logic                    one;
+    logic                    two;
+    logic                    negate;
+    logic [RESULT_WIDTH-1:0] magnitude;
+
+    assign one = b_bits[2*digit+1] ^ b_bits[2*digit];
+    assign two = (b_bits[2*digit+2] & ~b_bits[2*digit+1] & ~b_bits[2*digit])
+               | (~b_bits[2*digit+2] & b_bits[2*digit+1] & b_bits[2*digit]);
+    assign negate = b_bits[2*digit+2];
+    assign magnitude = one ? a_wide : (two ? (a_wide << 1) : '0);
+    assign tree[0][digit] = (negate ? ~magnitude : magnitude) << (2 * digit);
+  end
+
+  assign tree[0][DIGITS] = negate_row;
+
+  // Carry-save tree, three rows into two at each level
+  for (genvar level = 0; level < LEVELS; level++) begin : g_level
+    localparam int IN = rows_at(level);
+    localparam int GROUPS = IN / 3;
+    localparam int LEFT = IN % 3;
+
+    for (genvar group = 0; group < GROUPS; group++) begin : g_group
+      logic [RESULT_WIDTH-1:0] first;
+      logic [RESULT_WIDTH-1:0] second;
+      logic [RESULT_WIDTH-1:0] third;
+
+      assign first = tree[level][3*group];
+      assign second = tree[level][3*group+1];
+      assign third = tree[level][3*group+2];
+      assign tree[level+1][2*group] = first ^ second ^ third;
+      assign tree[level+1][2*group+1] = ((first & second) | (first & third) | (second & third)) << 1;
+    end
+
+    for (genvar rest = 0; rest < LEFT; rest++) begin : g_rest
+      assign tree[level+1][2*GROUPS+rest] = tree[level][3*GROUPS+rest];
+    end
+  end
+
+  // First stage registers
+  logic [RESULT_WIDTH-1:0] sum_row;
+  logic [RESULT_WIDTH-1:0] carry_row;
+  logic [RESULT_WIDTH-1:0] addend_row;
+
   always_ff @(posedge clk) begin
-    product <= total;
+    sum_row <= tree[LEVELS][0];
+    carry_row <= tree[LEVELS][1];
+    addend_row <= addend;
+  end
+
+  // Second stage: one carry-save level and the final adder
+  logic [RESULT_WIDTH-1:0] merged_sum;
+  logic [RESULT_WIDTH-1:0] merged_carry;
+
+  assign merged_sum = sum_row ^ carry_row ^ addend_row;
+  assign merged_carry = ((sum_row & carry_row) | (sum_row & addend_row) | (carry_row & addend_row)) << 1;
+
+  always_ff @(posedge clk) begin
+    product <= merged_sum + merged_carry;
   end
 
 endmodule

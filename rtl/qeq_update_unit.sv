@@ -480,7 +480,6 @@ module qeq_update_unit
     .A_WIDTH      (32),
     .B_WIDTH      (32),
     .B_SIGNED     (1'b1),
-    .CHUNK_WIDTH  (8),
     .RESULT_WIDTH (64)
   ) u_multiply_s (
     .clk     (clk),
@@ -494,7 +493,6 @@ module qeq_update_unit
     .A_WIDTH      (32),
     .B_WIDTH      (32),
     .B_SIGNED     (1'b1),
-    .CHUNK_WIDTH  (8),
     .RESULT_WIDTH (64)
   ) u_multiply_t (
     .clk     (clk),
