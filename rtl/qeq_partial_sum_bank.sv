@@ -1,4 +1,7 @@
-// Partial sums of one lane's 32 rows, both systems, accumulated in place
+// Partial sums of one lane's 32 rows, both systems, accumulated in place. The row
+// of the next term is known a cycle ahead, so its value is selected into a register
+// then, and the add only has that register and the term in front of it. When the
+// next term is for the row being written in this cycle, the new sum is forwarded.
 module qeq_partial_sum_bank (
   input  logic        clk,
   input  logic        reset_n,
@@ -12,14 +15,16 @@ module qeq_partial_sum_bank (
 );
 
   logic [31:0] row_select;
+  logic [4:0]  current_row;
   logic        accumulate;
   logic        clearing;
-  logic [63:0] selected [32];
+  logic [63:0] sums [32];
+  logic [63:0] selected;
   logic [32:0] total_s;
   logic [32:0] total_t;
   logic [63:0] next_sum;
 
-  // Row select, one cycle ahead of the add
+  // Row and operation, one cycle ahead of the add
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       accumulate <= 1'b0;
@@ -29,19 +34,25 @@ module qeq_partial_sum_bank (
       clearing <= clear;
     end
     row_select <= 32'd1 << next_row;
+    current_row <= next_row;
   end
 
-  // Selected row
-  always_comb begin
-    row_data = '0;
-    for (int row = 0; row < 32; row++) begin
-      row_data = row_data | selected[row];
+  // Selected row, with the sum of this cycle forwarded
+  always_ff @(posedge clk) begin
+    if (clearing) begin
+      selected <= '0;
+    end else if (accumulate && (next_row == current_row)) begin
+      selected <= next_sum;
+    end else begin
+      selected <= sums[next_row];
     end
   end
 
+  assign row_data = selected;
+
   // Saturating add
-  assign total_s = {row_data[31], row_data[31:0]} + {term_s[31], term_s};
-  assign total_t = {row_data[63], row_data[63:32]} + {term_t[31], term_t};
+  assign total_s = {selected[31], selected[31:0]} + {term_s[31], term_s};
+  assign total_t = {selected[63], selected[63:32]} + {term_t[31], term_t};
 
   always_comb begin
     next_sum[31:0] = total_s[31:0];
@@ -70,7 +81,7 @@ module qeq_partial_sum_bank (
       sum <= clearing ? 64'd0 : next_sum;
     end
 
-    assign selected[row] = {64{row_select[row]}} & sum;
+    assign sums[row] = sum;
   end
 
 endmodule
