@@ -293,7 +293,9 @@ module qeq_matrix_lane
   logic signed [49:0] product_t;
   logic               multiply_valid;
   logic               product_valid;
+  logic               term_valid;
   logic [4:0]         multiply_row;
+  logic [4:0]         product_row;
 
   qeq_multiplier #(
     .A_WIDTH      (32),
@@ -325,25 +327,29 @@ module qeq_matrix_lane
     if (!reset_n) begin
       multiply_valid <= 1'b0;
       product_valid <= 1'b0;
+      term_valid <= 1'b0;
     end else begin
       multiply_valid <= direction_valid;
       product_valid <= multiply_valid;
+      term_valid <= product_valid;
     end
     multiply_row <= direction_row;
+    product_row <= multiply_row;
   end
 
-  // Terms saturated to 32 bits
+  // Terms saturated to 32 bits and registered, so that the bank's add starts
+  // from flip-flops
   logic [31:0] term_s;
   logic [31:0] term_t;
 
-  always_comb begin
-    term_s = product_s[45:14];
+  always_ff @(posedge clk) begin
+    term_s <= product_s[45:14];
     if (product_s[49:45] != {5{product_s[45]}}) begin
-      term_s = {product_s[49], {31{~product_s[49]}}};
+      term_s <= {product_s[49], {31{~product_s[49]}}};
     end
-    term_t = product_t[45:14];
+    term_t <= product_t[45:14];
     if (product_t[49:45] != {5{product_t[45]}}) begin
-      term_t = {product_t[49], {31{~product_t[49]}}};
+      term_t <= {product_t[49], {31{~product_t[49]}}};
     end
   end
 
@@ -353,13 +359,13 @@ module qeq_matrix_lane
     .reset_n    (reset_n),
     .scan_en    (scan_en),
     .clear      (start),
-    .next_valid (multiply_valid),
-    .next_row   (running ? multiply_row : bank_read_row),
+    .next_valid (product_valid),
+    .next_row   (running ? product_row : bank_read_row),
     .term_s     (term_s),
     .term_t     (term_t),
     .row_data   (bank_read_data)
   );
 
-  assign pipeline_busy = (|stage_valid) || entry_valid || address_valid || macro_valid || direction_valid || multiply_valid || product_valid;
+  assign pipeline_busy = (|stage_valid) || entry_valid || address_valid || macro_valid || direction_valid || multiply_valid || product_valid || term_valid;
 
 endmodule
