@@ -37,6 +37,13 @@ MOTION = 0.05
 HALO_WORDS = 128
 FULL = model.LIST_CAPACITY
 
+# Badly scaled table: H at 1/4096 and electronegativities of both signs
+SMALL_SCALE = 1.0 / 4096.0
+SIGNED_ELECTRONEGATIVITY = [2.0 * (value - 5.5) for value in ELECTRONEGATIVITY]
+
+# Records dropped by the lane limit in over_capacity
+LANE_OVERFLOW = 28
+
 
 # Kernel table
 
@@ -66,18 +73,19 @@ def segment_word(pair_class, segment, scale=1.0):
 
 
 def element_word(hardness, chi):
+    # Inverse hardness has no integer bits, so a hardness below 1 gets the largest code
     return (fixed(hardness, 14) << 46
             | (fixed(chi, 19) & 0xFFFFFF) << 22
-            | fixed(1.0 / hardness, 22))
+            | min(fixed(1.0 / hardness, 22), (1 << 22) - 1))
 
 
-def kernel_table():
+def kernel_table(scale=1.0, electronegativity=ELECTRONEGATIVITY):
     table = [0] * 256
     for pair_class in range(PAIR_CLASSES):
         for segment in range(SEGMENTS):
-            table[pair_class * SEGMENTS + segment] = segment_word(pair_class, segment)
+            table[pair_class * SEGMENTS + segment] = segment_word(pair_class, segment, scale)
     for element in range(ELEMENTS):
-        table[model.ELEMENT_BASE + element] = element_word(HARDNESS[element], ELECTRONEGATIVITY[element])
+        table[model.ELEMENT_BASE + element] = element_word(scale * HARDNESS[element], electronegativity[element])
     return table
 
 
@@ -371,6 +379,15 @@ def case_divide_zero():
     tile.move(rng)
     records = row_records(tile, tile.pairs(), rng, 0.1)
     stimulus.records(step_stream(by_rows(records, rng)))
+
+    # The third step runs on the badly scaled table. Its true α is above the 128 that the format
+    # holds, so x saturates at both ends in the rows with the largest |χ|. The table is written
+    # only after the last record of the second step has been dealt.
+    stimulus.wait(600)
+    stimulus.configure(table_writes(kernel_table(SMALL_SCALE, SIGNED_ELECTRONEGATIVITY)))
+    tile.move(rng)
+    records = row_records(tile, tile.pairs(), rng, 0.1)
+    stimulus.records(step_stream(by_rows(records, rng)))
     return stimulus.end()
 
 
@@ -439,8 +456,14 @@ def case_config_mid():
     stimulus.wait(200)
     stimulus.records(second_half + [end_of_step(len(first_half) + len(second_half))])
 
+    # Clear halo_words early in the solve and restore it after the first direction exchange.
+    # The solve must keep the 128 it sampled, and the next build samples 128 again.
+    stimulus.wait(100)
+    stimulus.configure([(1, model.REG_HALO_WORDS, 0)])
+    stimulus.wait(1600)
+    stimulus.configure([(1, model.REG_HALO_WORDS, HALO_WORDS)])
+
     # Rewrite the most used element and a segment word during the solve, with new limits.
-    stimulus.wait(600)
     element = max(range(ELEMENTS), key=lambda value: (list(tile.elements.values()).count(value), -value))
     segment_index = build_word + 1
     stimulus.configure([
@@ -489,12 +512,24 @@ def case_skewed_full():
 
 
 def case_over_capacity():
-    rng, tile, candidates = full_tile(112, 72)
+    # Partition 3 has atoms only on its even local rows, which lie on the tile face and also see
+    # halo atoms that are not images of home atoms. Its lane 0 is offered LANE_OVERFLOW records
+    # past 3,072 while lane 1 stays empty, so only the lane limit drops them.
+    rng = random.Random(112)
+    tile = Tile(rng, [row for row in range(model.ROWS) if row & 7 != 7], 72)
     targets = {1: FULL + 54, 2: FULL}
     partners = {0, 3}
-    bounds = {0: 4060, 3: 4060}
-    pairs = shape_pairs(candidates, tile.rows, model.ROWS * 63 // 2, partition_group, targets, partners, bounds)
+    bounds = {0: 4060, 3: 2900}
+    pairs = shape_pairs(tile.pairs(), tile.rows, model.ROWS * 63 // 2, partition_group, targets, partners, bounds)
     records = row_records(tile, pairs, rng, 0.05)
+
+    face = [row for row in tile.rows if row & 3 == 3]
+    missing = model.LANE_LIMIT + LANE_OVERFLOW - group_counts(tile.rows, pairs, partition_group)[3]
+    for number in range(missing):
+        row = face[number % len(face)]
+        distance = rng.uniform(8.0, CUTOFF)
+        records[row].append(record(row, 256 + rng.randrange(model.ROWS), rng.randrange(PAIR_CLASSES),
+                                   fixed(distance * distance, 17)))
 
     # The last partition 1 row dealt is its longest, with its atom record last,
     # so the 54 records dropped are that atom record and 53 of its pairs.
@@ -541,7 +576,8 @@ def check_case(name, block):
         assert report["divisor_error"] == (name == "divide_zero" and report["step"] == 0), name
         assert report["masked_divisor"] == (name == "mixed_sparse"), name
         assert report["count_mismatch"] == (name == "count_mismatch"), name
-        if report["atoms"] and name != "over_capacity":
+        saturated = name == "divide_zero" and report["step"] == 2
+        if report["atoms"] and name != "over_capacity" and not saturated:
             assert abs(sum(report["charges"])) < 1 << 12, f"{name}: charges do not sum to zero"
     lanes = steps[0]["lanes"]
     if name == "workload":
@@ -552,7 +588,9 @@ def check_case(name, block):
     elif name == "skewed_full":
         assert lanes[:3] == [[2112, 1984], [2049, 2047], [2050, 2046]] and sum(lanes[3]) < FULL
     elif name == "over_capacity":
-        assert steps[0]["dropped"] == 54 and steps[0]["records"] - 54 == sum(map(sum, lanes))
+        dropped = 54 + LANE_OVERFLOW
+        assert steps[0]["dropped"] == dropped and steps[0]["records"] - dropped == sum(map(sum, lanes))
+        assert sum(lanes[1]) == sum(lanes[2]) == FULL and lanes[3] == [model.LANE_LIMIT, 0]
     elif name == "mixed_sparse":
         first, second = steps[0]["done_iteration"]
         assert steps[0]["atoms"] < 256 and None not in (first, second) and first != second
@@ -560,6 +598,8 @@ def check_case(name, block):
         assert steps[0]["iterations"] == 3 and not any(steps[0]["done"]) and all(steps[1]["done"])
     elif name == "divide_zero":
         assert steps[0]["atoms"] == 0 and not any(steps[0]["charges"]) and steps[1]["fill"] == 1
+        solution = [values[0] for values in block.history[0]]
+        assert steps[2]["fill"] == 2 and (1 << 31) - 1 in solution and -(1 << 31) in solution
 
 
 # Output

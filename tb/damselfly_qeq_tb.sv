@@ -19,6 +19,11 @@ module damselfly_qeq_tb;
   localparam int RESET_CYCLES = 28;
   localparam int REDUCE_WAIT = 40;
 
+  // Reset points of reset_traffic
+  localparam int PRODUCT_RESET_DELAY = 200;
+  localparam int STALLED_RESET_BEATS = 37;
+  localparam int FLOWING_RESET_BEATS = 90;
+
   // Interface constants
   localparam int LINK_DEPTH = 8;
   localparam int CREDIT_HOLDOFF = 32;
@@ -30,6 +35,7 @@ module damselfly_qeq_tb;
   localparam int RESET_EXIT_MAX = 12;
   localparam int FIFO_RECORDS = 512;
   localparam int HOME_WORDS = 128;
+  localparam int STEP_BEATS = 128;
   localparam int HALO_LENGTH = 16;
   localparam logic [3:0] TYPE_HALO = 4'd1;
   localparam logic [3:0] TYPE_STATUS = 4'd3;
@@ -107,7 +113,7 @@ module damselfly_qeq_tb;
   bit hold_until_granted = 1'b0;
   bit stray_enable = 1'b0;
   bit record_first = 1'b0;
-  bit charge_hold = 1'b0;
+  int charge_limit = CHARGES_MAX;
   int reset_length = RESET_CYCLES;
   int router_exit_offset = 2;
   string phase = "run";
@@ -541,6 +547,9 @@ module damselfly_qeq_tb;
         loop_packet_tail++;
       end
     end else if (packet_type == TYPE_STATUS) begin
+      if (charge_index < STEP_BEATS * (status_index + 1))
+        rule_error($sformatf("status flit after only %0d of the step's %0d charge beats",
+                             charge_index - STEP_BEATS * status_index, STEP_BEATS));
       if (status_index >= status_count)
         mismatch("status.hex", status_index, "none", $sformatf("%h", flit));
       else if (flit !== status[status_index])
@@ -738,7 +747,7 @@ module damselfly_qeq_tb;
       charge_waiting_data = sample_charge_data;
     end
 
-    if (charge_hold)
+    if (charge_index >= charge_limit)
       charge_ready = 1'b0;
     else if (stall_mode)
       charge_ready = random_below(2) == 0;
@@ -929,17 +938,30 @@ module damselfly_qeq_tb;
       @(cycle_done);
     pulse_reset(RESET_CYCLES, 2);
 
-    // Charge output with charge_ready stalled
-    phase = "charges";
-    target = charge_count > 80 ? 40 : charge_count / 2;
-    while (charge_index < target)
+    // Sparse product after the first direction exchange
+    phase = "product";
+    target = home_count >= 2 * HOME_WORDS ? 2 * HOME_WORDS : HOME_WORDS;
+    while (home_words_seen < target)
       @(cycle_done);
-    charge_hold = 1'b1;
+    wait_cycles(PRODUCT_RESET_DELAY);
+    pulse_reset(RESET_CYCLES, 2);
+
+    // Charge output stalled after an odd number of beats
+    phase = "charges";
+    charge_limit = STALLED_RESET_BEATS;
+    while (charge_index < charge_limit)
+      @(cycle_done);
     wait_cycles(16);
     if (!sample_charge_valid)
       rule_error("charge_valid low while charge_ready is stalled in mid-output");
     pulse_reset(RESET_CYCLES, 2);
-    charge_hold = 1'b0;
+    charge_limit = CHARGES_MAX;
+
+    // Charge output in full flow
+    phase = "charge flow";
+    while (charge_index < FLOWING_RESET_BEATS)
+      @(cycle_done);
+    pulse_reset(RESET_CYCLES, 2);
 
     phase = "final";
     wait_complete();
