@@ -80,8 +80,7 @@
   "flow": {
     "config": "flow/damselfly_qeq.tcl",
     "sdc": [
-      "constraints/damselfly_qeq_func.sdc",
-      "constraints/damselfly_qeq_shift.sdc"
+      "constraints/damselfly_qeq_func.sdc"
     ]
   },
   "goal": {

@@ -80,8 +80,7 @@
   "flow": {
     "config": "flow/qeq_partition.tcl",
     "sdc": [
-      "constraints/qeq_partition_func.sdc",
-      "constraints/qeq_partition_shift.sdc"
+      "constraints/qeq_partition_func.sdc"
     ]
   },
   "goal": {

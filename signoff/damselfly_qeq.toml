@@ -41,3 +41,33 @@ reason = "scan flip-flops are swapped in after synthesis and stitched by locatio
 scheme = "reset"
 from = ["rst_n"]
 reason = "rst_n is asynchronous at the pin and passes the two-stage synchronizer before any other flip-flop"
+
+# Ports that the specification's port limits leave out. rst_n is
+# synchronized at the pin and gets the west edge's budget, the scan ports
+# keep their edge's budget in functional mode, and in shift mode every
+# functional port gets the scan ports' 4 ns.
+[[timing.port]]
+name = "rst_n"
+input_ns = [0.0, 0.45]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "clk"
+driver = "BUFx2_ASAP7_75t_L"
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.55]
+output_ns = [0.0, 0.60]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 10

@@ -26,7 +26,7 @@ driver = "BUFx2_ASAP7_75t_L"
 load_ff = 10
 
 [[timing.port]]
-name = "scan_*"
+name = "*"
 modes = ["shift"]
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
