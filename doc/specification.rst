@@ -565,7 +565,7 @@ registered at the pins with no logic between, since 600 ps leaves only about
 Floorplan
 ---------
 
-The die is a north-south strip of about 160 × 875 um. From north to south
+The die is a north-south strip of about 198 × 880 um. From north to south
 it holds the north cap
 (reduction output, dividers, sequencer, ingress FIFO and dealer), partition
 0, channel c01, partition 1, channel c12, partition 2, channel c23, partition
@@ -579,8 +579,8 @@ Macros are placed only in the orientations R0, R180, MX and MY, because a
 FinFET SRAM can't be turned by 90 degrees. The history macro therefore
 stands upright (16.72 × 84 um) in the south cap, which is about 90 um tall.
 
-Each partition is about 160 × 178 um, since two stacked 256x128 macros are
-168 um tall. The pair-list macros stand in two columns on the west and east
+Each partition is 197.96 × 178.20 um, since two stacked 256x128 macros are
+168 um tall and the width follows from the 54% starting utilization. The pair-list macros stand in two columns on the west and east
 edges, flush with the edge, pins facing in. Each lane's direction copy
 stands in an inner column in the south half, pins facing its lane's logic,
 so that a lane's path from list read through copy read to its bank stays in
@@ -608,30 +608,55 @@ the two levels add. For the drop analysis the SRAMs are taken at 3.0 mW per
 Size and area
 -------------
 
+The plan started from 25,000 cells a partition and 15,000 at the top, 115,000
+in all. The first synthesis of the full design, with ``LANES`` = 2, gave about
+twice that, and ``LANES`` = 1 is no way out, since one lane takes about 4,900
+cycles an iteration against the limit of 3,300. The planned sizes are
+therefore those of the synthesized design (Yosys, LVT at SS, before the scan
+swap).
+
 .. list-table::
    :header-rows: 1
 
    * - level
-     - planned cells
-     - main parts
+     - first plan
+     - planned now
+     - flip-flops
+     - cell area (um²)
+     - largest parts
    * - partition
      - 25,000
-     - lanes 18,000, kernel 3,500, update 5,000, control 1,500, SRAM hold
-       buffers about 2,000
+     - 48,600
+     - 9,800
+     - 6,980
+     - update unit with two 32 × 32 multipliers, two lanes with their
+       partial-sum banks, kernel unit
    * - top
      - 15,000
-     - dividers 3,000, channel stages and partial adders 5,500, link 2,500,
-       the rest 4,000
+     - 55,200 (50,400 without buffers)
+     - 10,300
+     - 7,220
+     - two dividers (about 7,000 cells each), broadcast FIFOs, link queues,
+       channel stages with their partial adders
    * - total
      - 115,000
+     - 250,000
+     -
+     -
      -
 
+The flip-flops are about a fifth of the cells. In a partition 4,096 of them
+are the partial-sum banks, and most of the others are SRAM input and output
+registers, multiplier pipeline registers and port registers. At the top the
+broadcast unit's row-value FIFOs, the link's halo and configuration queues
+and the partial sums held in the channels take most of them.
+
 Utilization is standard-cell and macro area over core area at the floorplan,
-from the synthesized netlist, and starts at 54% in each partition. Flip-flops
-dominate the cell area: about 6,400 a partition (4,096 bank bits, 1,170 SRAM
-input and 512 SRAM output registers, 600 port registers) at 0.36 um² take
-2,300 um², and the other cells about 2,400 um². With 10,685 um² of SRAM that
-gives about 28,500 um² of core, so 160 × 178 um.
+from the synthesized netlist, and starts at 54% in each partition. With
+8,130 um² of cells after the scan swap and 10,685 um² of SRAM, the core is
+197.96 × 176.04 um inside a partition of 197.96 × 178.20 um, whose height
+holds two stacked pair-list macros with margins. The strip is as wide as a
+partition, about 198 um.
 
 SRAM inputs need 50 ps of hold, more than a register's clock-to-output at
 FF. The SRAM clock pins are hung on an earlier tap of the register tree,
