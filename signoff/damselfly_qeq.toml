@@ -29,7 +29,7 @@ model = ["tb/models/fakeram7_64x256.sv"]
 name = "qeq_partition"
 lef = "build/qeq_partition/abstract/qeq_partition.lef"
 gds = "build/qeq_partition/6_final.gds"
-lib = { slow = "build/qeq_partition/abstract/qeq_partition_slow.lib", fast = "build/qeq_partition/abstract/qeq_partition_fast.lib" }
+lib = { slow = "build/qeq_partition/abstract/qeq_partition_ss.lib", typical = "build/qeq_partition/abstract/qeq_partition_tt.lib", fast = "build/qeq_partition/abstract/qeq_partition_ff.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }

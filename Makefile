@@ -1,0 +1,124 @@
+# Damselfly-QEq implementation flow
+
+NUM_CORES ?= 4
+BUILD ?= build
+PARTITION := qeq_partition
+TOP := damselfly_qeq
+
+SETTINGS_qeq_partition ?= flow/qeq_partition.tcl
+SETTINGS_damselfly_qeq ?= flow/damselfly_qeq.tcl
+MACRO_SCRIPT_qeq_partition := flow/macro_place.py
+MACRO_SCRIPT_damselfly_qeq := flow/top_macro_place.py
+
+RTL := $(wildcard rtl/*.sv)
+PLATFORM := flow/platform.tcl flow/common.tcl
+ABSTRACT := $(BUILD)/$(PARTITION)/abstract
+
+.PHONY: partition-synth partition-floorplan partition-gpl partition-place partition-abstract \
+        top-synth top-floorplan top-place early pictures check-floorplan FORCE
+.SECONDARY:
+
+partition-synth: $(BUILD)/$(PARTITION)/1_synth.v
+partition-floorplan: $(BUILD)/$(PARTITION)/2_floorplan.odb
+partition-gpl: $(BUILD)/$(PARTITION)/3_gpl.odb $(BUILD)/$(PARTITION)/3_gpl.checked
+partition-place: $(BUILD)/$(PARTITION)/3_place.odb $(BUILD)/$(PARTITION)/3_place.checked
+partition-abstract: $(ABSTRACT)/$(PARTITION).lef $(ABSTRACT)/$(PARTITION)_ss.lib \
+  $(ABSTRACT)/$(PARTITION)_tt.lib $(ABSTRACT)/$(PARTITION)_ff.lib
+top-synth: $(BUILD)/$(TOP)/1_synth.v
+top-floorplan: $(BUILD)/$(TOP)/2_floorplan.odb
+top-place: $(BUILD)/$(TOP)/3_place.odb $(BUILD)/$(TOP)/3_place.checked
+
+# Stage environment and runners
+STAGE_ENV = SETTINGS=$(SETTINGS_$*) BUILD_DIR=$(BUILD)/$* NUM_CORES=$(NUM_CORES)
+LOG = $(BUILD)/$*/logs
+run_openroad = $(STAGE_ENV) $(3) openroad -no_init -no_splash -exit -threads $(NUM_CORES) $(2) \
+  > $(LOG)/$(1).log 2>&1 || { tail -40 $(LOG)/$(1).log; exit 1; }
+run_python = $(STAGE_ENV) openroad -python -no_splash -exit $(2) \
+  > $(LOG)/$(1).log 2>&1 || { tail -40 $(LOG)/$(1).log; exit 1; }
+stamp = python3 flow/content_stamp.py $@ $(filter-out FORCE,$^) $(1)
+
+# Stage inputs by content
+$(BUILD)/%/stamps/synth: FORCE
+	@$(call stamp,$(SETTINGS_$*) flow/platform.tcl flow/synth.tcl $(RTL))
+$(BUILD)/%/stamps/floorplan: $(BUILD)/%/1_synth.v FORCE
+	@$(call stamp,$(SETTINGS_$*) $(PLATFORM) flow/floorplan.tcl flow/power.tcl flow/pdn_*.tcl \
+	  flow/settings.py $(MACRO_SCRIPT_$*) flow/scan_swap.py flow/pin_place.py)
+$(BUILD)/%/stamps/gpl: $(BUILD)/%/2_floorplan.odb FORCE
+	@$(call stamp,$(SETTINGS_$*) $(PLATFORM) flow/global_place.tcl flow/scan_stitch.py)
+$(BUILD)/%/stamps/place: $(BUILD)/%/3_gpl.odb FORCE
+	@$(call stamp,$(SETTINGS_$*) $(PLATFORM) flow/place.tcl constraints/$*_func.sdc)
+$(BUILD)/%/stamps/checks_3_gpl: $(BUILD)/%/3_gpl.odb FORCE
+	@$(call stamp,$(SETTINGS_$*) $(PLATFORM) flow/check_design.tcl constraints/$*_func.sdc constraints/$*_shift.sdc)
+$(BUILD)/%/stamps/checks_3_place: $(BUILD)/%/3_place.odb FORCE
+	@$(call stamp,$(SETTINGS_$*) $(PLATFORM) flow/check_design.tcl constraints/$*_func.sdc constraints/$*_shift.sdc)
+
+# Synthesis
+$(BUILD)/%/1_synth.v: $(BUILD)/%/stamps/synth
+	@mkdir -p $(LOG)
+	$(STAGE_ENV) yosys -c flow/synth.tcl > $(LOG)/1_synth.log 2>&1 || { tail -40 $(LOG)/1_synth.log; exit 1; }
+
+# Floorplan: outline, scan swap, macros and fences, taps and grid, pins
+# The scan swap comes before the fences, because a swapped flop is a new
+# instance and would leave its fence.
+$(BUILD)/%/2_floorplan.odb: $(BUILD)/%/stamps/floorplan
+	$(call run_openroad,2_1_outline,flow/floorplan.tcl)
+	$(call run_python,2_2_scan,flow/scan_swap.py $(BUILD)/$*/2_1_outline.odb $(BUILD)/$*/2_2_scan.odb)
+	$(call run_python,2_2_macros,$(MACRO_SCRIPT_$*) $(BUILD)/$*/2_2_scan.odb $(BUILD)/$*/2_2_macros.odb)
+	$(call run_openroad,2_3_power,flow/power.tcl)
+	$(call run_python,2_4_pins,flow/pin_place.py $(BUILD)/$*/2_3_power.odb $@)
+
+# Global placement and scan stitching
+$(BUILD)/%/3_gpl.odb: $(BUILD)/%/stamps/gpl
+	$(call run_openroad,3_1_gpl,flow/global_place.tcl)
+	$(call run_python,3_2_scan_stitch,flow/scan_stitch.py $(BUILD)/$*/3_1_gpl.odb $@ $(BUILD)/$*/scan_chains.txt)
+
+# Repair and detailed placement
+$(BUILD)/%/3_place.odb: $(BUILD)/%/stamps/place
+	$(call run_openroad,3_3_place,flow/place.tcl)
+
+# Flow checks after global and after detailed placement, a session a mode
+$(BUILD)/%/3_gpl.checked: $(BUILD)/%/stamps/checks_3_gpl
+	$(call run_openroad,3_2_check_func,flow/check_design.tcl,MODE=func STAGE=3_gpl)
+	$(call run_openroad,3_2_check_shift,flow/check_design.tcl,MODE=shift STAGE=3_gpl)
+	@touch $@
+$(BUILD)/%/3_place.checked: $(BUILD)/%/stamps/checks_3_place
+	$(call run_openroad,3_4_check_func,flow/check_design.tcl,MODE=func STAGE=3_place)
+	$(call run_openroad,3_4_check_shift,flow/check_design.tcl,MODE=shift STAGE=3_place)
+	@touch $@
+
+# Partition abstract: Liberty at each corner in its own session, then the LEF
+$(BUILD)/%/stamps/abstract: $(BUILD)/%/3_place.odb FORCE
+	@$(call stamp,$(SETTINGS_$*) $(PLATFORM) flow/abstract.tcl constraints/$*_func.sdc)
+$(BUILD)/%/abstract/views.ok: $(BUILD)/%/stamps/abstract
+	$(call run_openroad,4_abstract_ss,flow/abstract.tcl,CORNER=ss)
+	$(call run_openroad,4_abstract_tt,flow/abstract.tcl,CORNER=tt)
+	$(call run_openroad,4_abstract_ff,flow/abstract.tcl,CORNER=ff)
+	@touch $@
+$(ABSTRACT)/$(PARTITION).lef $(ABSTRACT)/$(PARTITION)_ss.lib $(ABSTRACT)/$(PARTITION)_tt.lib \
+  $(ABSTRACT)/$(PARTITION)_ff.lib: $(ABSTRACT)/views.ok
+$(BUILD)/$(TOP)/stamps/floorplan: $(ABSTRACT)/$(PARTITION).lef $(ABSTRACT)/$(PARTITION)_ss.lib
+$(BUILD)/$(TOP)/stamps/gpl: $(BUILD)/$(PARTITION)/3_gpl.odb
+$(BUILD)/$(TOP)/stamps/place: $(ABSTRACT)/$(PARTITION)_ss.lib
+
+# Layout pictures
+pictures: $(BUILD)/$(PARTITION)/pictures/3_place.png $(BUILD)/$(TOP)/pictures/3_place.png
+$(BUILD)/%/pictures/3_place.png: $(BUILD)/%/3_place.odb
+	$(call run_openroad,5_pictures,flow/pictures.tcl)
+	klayout -zz -r flow/picture.py -rd folder=$(BUILD)/$*/pictures > $(LOG)/5_picture.log 2>&1
+
+# Floorplan and scan targets, as CI holds them after global placement
+check-floorplan: partition-gpl
+	openroad -python -no_splash -exit scripts/check_floorplan.py $(PARTITION) \
+	  --settings $(SETTINGS_qeq_partition) --build $(BUILD)/$(PARTITION) --stage 3_gpl
+
+# Constraints and taps before routing
+early: partition-place top-place
+	signoff run signoff/$(PARTITION).toml -j $(NUM_CORES) --early $(BUILD)/$(PARTITION)/3_place.odb \
+	  --out $(BUILD)/signoff_early/$(PARTITION)
+	signoff run signoff/$(TOP).toml -j $(NUM_CORES) --early $(BUILD)/$(TOP)/3_place.odb \
+	  --out $(BUILD)/signoff_early/$(TOP)
+
+# Checks run on every landing
+.PHONY: ci
+ci:
+	bash scripts/ci.sh

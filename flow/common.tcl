@@ -1,0 +1,64 @@
+# Session set-up for every OpenROAD stage
+
+source flow/platform.tcl
+source $::env(SETTINGS)
+set build $::env(BUILD_DIR)
+set_thread_count $::env(NUM_CORES)
+
+proc read_views {{corners {ss ff}}} {
+  global tech_lef cell_lefs sram_lefs libs sram_libs block_lefs block_libs
+  read_lef $tech_lef
+  foreach lef [concat $cell_lefs $sram_lefs $block_lefs] {
+    read_lef $lef
+  }
+
+  # Standard cells first, so that the session works in ps and fF
+  # The kit's Liberty has timing groups on output pins that OpenSTA warns
+  # about by the thousand, so that one message is silenced.
+  suppress_message STA 1212
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach lib [concat $libs($corner) $sram_libs $block_libs($corner)] {
+      read_liberty -corner $corner $lib
+    }
+  }
+}
+
+proc load_database {stage {corners {ss ff}}} {
+  global build dont_use_cells
+  read_views $corners
+  read_db $build/$stage.odb
+  set_dont_use $dont_use_cells
+}
+
+# Constraints that name nothing stop the run
+# Every object query in the SDC must find something, because an empty query
+# silently drops its constraint.
+proc read_sdc_strict {path} {
+  foreach query {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
+    if {[info commands ::strict_$query] eq ""} {
+      rename ::$query ::strict_$query
+      proc ::$query {args} [string map [list QUERY $query] {
+        set found [uplevel 1 [list ::strict_QUERY {*}$args]]
+        if {![llength $found] && [lsearch -exact $args -quiet] < 0} {
+          error "QUERY $args matches nothing"
+        }
+        return $found
+      }]
+    }
+  }
+  set status [catch {read_sdc $path} message]
+  foreach query {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
+    rename ::$query {}
+    rename ::strict_$query ::$query
+  }
+  if {$status} {
+    error "$path: $message"
+  }
+}
+
+# Stage end
+proc save_stage {name} {
+  global build
+  write_db $build/$name.odb
+}

@@ -1,0 +1,112 @@
+# damselfly_qeq implementation settings
+
+# Synthesis
+# The partition is a black box here, timed and placed from its own abstract.
+set top_module damselfly_qeq
+set rtl_files [concat rtl/qeq_pkg.sv [lsearch -all -inline -not [lsort [glob rtl/*.sv]] rtl/qeq_pkg.sv]]
+set partition_views build/qeq_partition/abstract
+set synth_blackboxes {qeq_partition}
+set block_lefs [list $partition_views/qeq_partition.lef]
+array set block_libs [list \
+  ss $partition_views/qeq_partition_ss.lib \
+  tt $partition_views/qeq_partition_tt.lib \
+  ff $partition_views/qeq_partition_ff.lib]
+set abc_delay_ps 900
+set abc_load_ff 3.898
+
+# Constraints by mode, with func driving placement and repair
+set sdc_files(func) constraints/damselfly_qeq_func.sdc
+set sdc_files(shift) constraints/damselfly_qeq_shift.sdc
+
+# Outline
+# A strip as wide as a partition, from south to north: south cap, partition 3,
+# channel c23, partition 2, c12, partition 1, c01, partition 0, north cap.
+# Heights are whole rows.
+lassign [apply {{} {
+  source flow/qeq_partition.tcl
+  list $die_width $die_height
+}}] partition_width partition_height
+set south_cap_height 90.18
+set channel_height 10.26
+set north_cap_height 46.44
+set core_margin_y 1.08
+set die_width $partition_width
+set die_height [expr {$south_cap_height + 4 * $partition_height + 3 * $channel_height + $north_cap_height}]
+
+# Macros by role
+set macro_roles {
+  partition_0 {qeq_partition u_partition_0}
+  partition_1 {qeq_partition u_partition_1}
+  partition_2 {qeq_partition u_partition_2}
+  partition_3 {qeq_partition u_partition_3}
+  history     {fakeram_256x128 u_history.u_memory.*}
+  fifo_bank0  {fakeram_256x64 u_ingress_fifo.g_bank[[]0[]].u_bank.*}
+  fifo_bank1  {fakeram_256x64 u_ingress_fifo.g_bank[[]1[]].u_bank.*}
+}
+set allowed_orientations {R0 R180 MX MY}
+
+# Keep-outs
+# Two rows only, because the rows cut around each partition come out of its
+# channels, and a 2.16 um halo left a 10 um channel less than 6 um of rows.
+set macro_halo 0.54
+
+# Cap SRAM origins sit on the M4 track pitch, so that their pins land on track
+set macro_grid_y 0.048
+
+# Cap macros
+# The FIFO banks stand against the north edge and face each other across
+# the FIFO's own logic, a pair_ port column in from the west edge. The history stands upright at the west end
+# of the south cap with its pins facing east.
+set fifo_west_margin 10.8
+set fifo_gap 12.0
+
+# Fences by unit
+set fences {
+  north_cap {u_ingress_fifo u_dealer u_sequencer u_divider_s u_divider_t u_reduction}
+  c01 {u_channel_c01}
+  c12 {u_channel_c12 u_reset_sync}
+  c23 {u_channel_c23}
+  south_cap {u_link u_broadcast u_history u_egress}
+}
+
+# Pins
+# The pair_ ports enter beside the FIFO, charge_ leaves beside the egress unit
+# at the east end of the south cap, and clk and rst_n enter at c12.
+set pin_layer_vertical M5
+set pin_layer_horizontal M4
+set pin_pitch_tracks 2
+set pin_depth 0.24
+set c12_middle [expr {$south_cap_height + 2 * $partition_height + 1.5 * $channel_height}]
+set pin_groups [list \
+  {north {scan_out*} spread} \
+  {south {scan_in*} spread} \
+  {west {pair_*} fifo_bank0} \
+  [list west {clk rst_n} $c12_middle] \
+  [list east {charge_*} [expr {$south_cap_height / 2}]] \
+  {north {reduce_in_*} centre} \
+  {north {reduce_out_*} centre} \
+  {south {link_in_*} centre} \
+  {south {link_out_* scan_en} centre}]
+
+# Routing layers
+set min_routing_layer M2
+set max_routing_layer M7
+
+# Power grid
+set pdn_script flow/pdn_top.tcl
+
+# Scan
+# The synchronizer stays plain. Each chain runs through the top's own flops
+# and then partitions 3, 2, 1 and 0.
+set scan_chains 8
+set scan_exempt {u_reset_sync.*}
+set scan_band 2.7
+set scan_blocks {u_partition_3 u_partition_2 u_partition_1 u_partition_0}
+set scan_block_record build/qeq_partition/scan_chains.txt
+
+# Placement
+set place_density 0.62
+set setup_margin_ps 0
+# Each repair pass at the top retimes the long nets across the strip and
+# takes seconds, so the top gets fewer passes than the partition.
+set repair_passes 200

@@ -1,0 +1,29 @@
+# Top grid: rails in the caps and channels, M7 over everything, M8 and M9 mesh
+
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.192 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.4 -pitch 25.0 -offset 5.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.4 -pitch 25.0 -offset 5.0
+add_pdn_connect -grid core -layers {M1 M2}
+# The kit's via spacing above M6 needs wider cut pitches than pdngen's default
+add_pdn_connect -grid core -layers {M2 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# Partitions
+# Their M6 supply pins are picked up by M7 straps that run over the whole
+# partition and join the M8 straps above.
+define_pdn_grid -name partition -macro -cells qeq_partition -voltage_domains CORE -orient R0
+add_pdn_stripe -grid partition -layer M7 -width 0.544 -spacing 0.192 -pitch 10.8 -offset 2.0
+add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid partition -layers {M7 M8}
+
+# SRAMs
+# M5 straps cross their M4 supply bars and climb to M7.
+define_pdn_grid -name sram -macro -cells $sram_masters -voltage_domains CORE \
+  -orient $allowed_orientations -halo [lrepeat 4 $macro_halo]
+add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.0
+add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M7} -cut_pitch 0.078

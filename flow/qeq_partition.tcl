@@ -1,0 +1,83 @@
+# qeq_partition implementation settings
+
+# Synthesis
+set top_module qeq_partition
+set rtl_files [concat rtl/qeq_pkg.sv [lsearch -all -inline -not [lsort [glob rtl/*.sv]] rtl/qeq_pkg.sv]]
+set synth_blackboxes {}
+set block_lefs {}
+array set block_libs {ss {} tt {} ff {}}
+set abc_delay_ps 900
+set abc_load_ff 3.898
+
+# Constraints by mode, with func driving placement and repair
+set sdc_files(func) constraints/qeq_partition_func.sdc
+set sdc_files(shift) constraints/qeq_partition_shift.sdc
+
+# Outline
+# The width gives 54% utilization at the floorplan for the first synthesized
+# netlist, 8,130 um2 of cells after the scan swap and 10,685 um2 of SRAM over
+# a core of 197.964 x 176.04 um. The height holds two pair-list macros
+# stacked, with margins. The core keeps four rows clear at the north and
+# south edges, where a rail on the die edge would lose its vias, and runs to
+# the west and east edges so that the pair lists stand flush with them.
+set die_width 197.964
+set die_height 178.2
+set core_margin_y 1.08
+
+# Macros by role, each found by master and instance path
+set macro_roles {
+  list_lane0_first  {fakeram_256x128 g_lane[[]0[]].u_lane.u_list_first.*}
+  list_lane0_second {fakeram_256x128 g_lane[[]0[]].u_lane.u_list_second.*}
+  list_lane1_first  {fakeram_256x128 g_lane[[]1[]].u_lane.u_list_first.*}
+  list_lane1_second {fakeram_256x128 g_lane[[]1[]].u_lane.u_list_second.*}
+  copy_lane0        {fakeram_256x128 g_lane[[]0[]].u_lane.u_copy.*}
+  copy_lane1        {fakeram_256x128 g_lane[[]1[]].u_lane.u_copy.*}
+  kernel_table      {fakeram_256x64 u_kernel.u_table.*}
+  row_state         {fakeram7_64x256 u_update.u_row_state.*}
+}
+set allowed_orientations {R0 R180 MX MY}
+
+# Macro spacing
+# Origins sit on a 2.16 um grid, a whole number of rows and of M4 tracks, so
+# the SRAM pins land on track. The lane column between a pair list and its
+# copy holds the lane and the hold buffers at both macros' pins.
+set macro_grid_y 2.16
+set macro_halo 2.16
+set lane_column_width 34.0
+set centre_gap 12.0
+
+# Pins
+# Groups are placed in this order, each centred on the macro of the logic
+# that it feeds. Chain ends are spread so that each chain owns a strip.
+set pin_layer_vertical M5
+set pin_layer_horizontal M4
+set pin_pitch_tracks 2
+set pin_depth 0.24
+set pin_groups {
+  {north {scan_out*} spread}
+  {south {scan_in*} spread}
+  {north {clk rst_n} centre}
+  {north {pr_*} kernel_table}
+  {north {sc_* pt_*} row_state}
+  {south {db_*} centre}
+  {south {rv_* scan_en} centre}
+}
+
+# Routing layers
+set min_routing_layer M2
+set max_routing_layer M6
+
+# Power grid
+set pdn_script flow/pdn_partition.tcl
+
+# Scan
+# Each chain climbs its strip in bands of 2.7 um, ten rows, turning at each
+# end of a band.
+set scan_chains 8
+set scan_exempt {}
+set scan_band 2.7
+
+# Placement
+set place_density 0.62
+set setup_margin_ps 0
+set repair_passes 10000

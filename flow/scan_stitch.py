@@ -1,0 +1,136 @@
+"""Scan stitching by location after global placement.
+
+The scan flops are cut into one vertical strip per chain, west to east, and
+each chain runs up its strip in bands, turning at each end of a band. At the
+top level a chain then passes through the partitions in the order that the
+settings give.
+"""
+
+import re
+import sys
+
+import odb
+
+sys.path.insert(0, "flow")
+import settings  # noqa: E402
+from roles import find_pin, find_port, plain  # noqa: E402
+
+source, target, record = sys.argv[1:4]
+values = settings.load()
+chains = int(values["scan_chains"])
+blocks = settings.tcl_list(values.get("scan_blocks", ""))
+database = odb.dbDatabase.create()
+odb.read_db(database, source)
+block = database.getChip().getBlock()
+band = int(round(float(values["scan_band"]) * block.getDbUnitsPerMicron()))
+
+
+def port_net(name):
+    bterm = find_port(block, name)
+    net = bterm.getNet()
+    if net is None:
+        net = odb.dbNet_create(block, f"{name}_net")
+        bterm.connect(net)
+    return net
+
+
+def output_net(iterm):
+    net = iterm.getNet()
+    if net is None:
+        net = odb.dbNet_create(block, f"{plain(iterm.getInst().getName())}_{iterm.getMTerm().getName()}_scan")
+        iterm.connect(net)
+    return net
+
+
+def sweep(net):
+    """Remove a net left with no load, and the driver that fed only it."""
+    while net is not None and not net.getBTerms():
+        loads = [iterm for iterm in net.getITerms() if iterm.isInputSignal()]
+        if loads:
+            return
+        drivers = [iterm.getInst() for iterm in net.getITerms() if iterm.isOutputSignal()]
+        if any(inst.getMaster().isBlock() or inst.getMaster().isSequential()
+               or len([iterm for iterm in inst.getITerms() if iterm.isOutputSignal()]) > 1
+               for inst in drivers):
+            return
+        upstream = None
+        for inst in drivers:
+            inputs = [iterm.getNet() for iterm in inst.getITerms() if iterm.isInputSignal()]
+            upstream = next((n for n in inputs if n is not None), None)
+            odb.dbInst_destroy(inst)
+        odb.dbNet_destroy(net)
+        net = upstream
+
+
+def connect_output(bterm_name, net):
+    bterm = find_port(block, bterm_name)
+    old = bterm.getNet()
+    if old is not None and old.getId() == net.getId():
+        return
+    bterm.disconnect()
+    bterm.connect(net)
+    sweep(old)
+
+
+def connect_input(iterm, net):
+    old = iterm.getNet()
+    if old is not None and old.getId() == net.getId():
+        return
+    if old is not None:
+        iterm.disconnect()
+        sweep(old)
+    iterm.connect(net)
+
+
+# Scan flops in strips, each climbing in bands that alternate direction
+flops = [inst for inst in block.getInsts() if inst.getMaster().getName().startswith("SDFH")]
+flops.sort(key=lambda inst: inst.getLocation()[0])
+strips = [flops[len(flops) * k // chains:len(flops) * (k + 1) // chains] for k in range(chains)]
+
+
+def climbing(inst):
+    x, y = inst.getLocation()
+    row = y // band
+    return (row, x if row % 2 == 0 else -x)
+
+
+# Chain lengths inside the partitions, from their own stitching
+lengths = {}
+if blocks:
+    with open(values["scan_block_record"]) as handle:
+        for text in handle:
+            match = re.match(r"chain (\d+) .* length (\d+)", text)
+            if match:
+                lengths[int(match.group(1))] = int(match.group(2))
+
+lines = [f"# Scan chains, written by flow/scan_stitch.py for {plain(block.getName())}"]
+
+for k, strip in enumerate(strips):
+    strip.sort(key=climbing)
+
+    # At the top the own segment climbs the strip's west half and comes back
+    # down its east half, so that it ends beside partition 3's scan_in pins
+    if blocks:
+        middle = sorted(inst.getLocation()[0] for inst in strip)[len(strip) // 2]
+        up = [inst for inst in strip if inst.getLocation()[0] < middle]
+        down = [inst for inst in strip if inst.getLocation()[0] >= middle]
+        strip = up + down[::-1]
+    net = port_net(f"scan_in[{k}]")
+    for inst in strip:
+        connect_input(inst.findITerm("SI"), net)
+        net = output_net(inst.findITerm("QN"))
+    length = len(strip)
+    for name in blocks:
+        inst = block.findInst(name)
+        connect_input(find_pin(inst, f"scan_in[{k}]"), net)
+        net = output_net(find_pin(inst, f"scan_out[{k}]"))
+        length += lengths[k]
+    connect_output(f"scan_out[{k}]", net)
+    lines.append(f"chain {k} scan_in[{k}] scan_out[{k}] length {length} inverting {length % 2}")
+    lines.extend(f"  {plain(inst.getName())}" for inst in strip)
+    lines.extend(f"  {name} chain {k}" for name in blocks)
+    print(lines[-len(strip) - len(blocks) - 1])
+
+with open(record, "w") as handle:
+    handle.write("\n".join(lines) + "\n")
+odb.write_db(database, target)
