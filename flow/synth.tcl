@@ -21,6 +21,12 @@ foreach module $synth_blackboxes {
 read_slang {*}$slang_args {*}$rtl_files
 hierarchy -check -top $top_module
 
+# Reset pipeline
+# The reset registers of channels c01 and c23 take the same input, and
+# merging them would drive both caps from one register across the strip.
+yosys proc
+yosys setattr -set keep 1 w:*reset_n_out* %ci1 c:* %i
+
 # Generic synthesis
 # Multipliers are Booth encoded and sums of several terms become adder trees.
 # Carries use a Han-Carlson prefix network, because the default map gives a

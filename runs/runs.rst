@@ -1,0 +1,68 @@
+Runs
+====
+
+Each row is one run of the flow on the full design. Timing is at the SS
+corner in functional mode, with 5% OCV, 35 ps of setup uncertainty and ideal
+clocks, after placement repair. Figures that rest on the SRAMs' typical-only
+timing views are estimates. Hold, overflow and DRC come with the clock tree
+and routing, which no run has reached yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - RTL commit
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold
+     - overflow
+     - DRC
+     - cells placed
+   * - P1
+     - ``a4c9060``
+     - partition
+     - placement, repair stopped
+     - −1,421 at the start of repair
+     - −1.39e6
+     - not run
+     - not run
+     - not run
+     - 52,000 nets
+   * - P2
+     - ``362657e``
+     - partition
+     - placement
+     - −79.1
+     - −23,053
+     - not run
+     - not run
+     - not run
+     - 49,051
+   * - P3
+     - ``03b3969``
+     - partition
+     - placement
+     - −12.2
+     - −20.5
+     - not run
+     - not run
+     - not run
+     - 49,060
+   * - T1
+     - ``03b3969``
+     - top
+     - placement
+     - −484.5
+     - −125,327
+     - not run
+     - not run
+     - not run
+     - 59,980
+
+The flow scripts of these runs are those of ``c3d8a0d``, apart from comment
+wording and the top's grid and macro scripts, which changed after T1. Records
+of the runs that decided something: ``partition_placement.rst``,
+``top_placement.rst`` and ``mutants_slot_insert.rst``. Pictures of P3 and T1
+are ``qeq_partition_placed.png`` and ``damselfly_qeq_placed.png``.
