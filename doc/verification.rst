@@ -67,3 +67,63 @@ A case that writes the kernel table in the middle of a build first waits at
 least 600 cycles (opcode 0x03), so that every earlier record has been dealt,
 and a case that offers records before the configuration offers fewer than
 512, which the ingress FIFO holds while the dealer is disabled.
+
+Runs of the bench
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what it adds to the full output check
+   * - ``test=workload``
+     - a full matrix, 64 entries a row on average, no stalls; prints
+       ``FIGURE iteration_cycles`` from the port activity, less the measured
+       reduction waits
+   * - ``test=three_steps``
+     - history fill 0, 1 and 2, reserved bits set, unknown packet types,
+       records offered during the solve
+   * - ``test=skewed_full``
+     - lane spill with even rows heavier, and the 2,049/2,047 and 2,050/2,046
+       splits
+   * - ``test=over_capacity``
+     - drops past 4,096 entries and past 3,072 in one lane, an atom record
+       among the drops
+   * - ``test=mixed_sparse``
+     - rows without an atom record, class aliasing, one system done before
+       the other
+   * - ``test=config_mid``
+     - a table write in mid-build, and table, tolerance, limit and
+       ``halo_words`` writes in mid-solve
+   * - ``test=early_records``
+     - records before any configuration
+   * - ``test=stalls``
+     - random stalls on every port and random link latency
+   * - ``test=count_mismatch``
+     - a wrong record count in the end-of-step record
+   * - ``test=divide_zero``
+     - a step with no atoms (every divisor 0), and a step whose x saturates
+       both ways
+   * - ``test=reset_traffic``
+     - resets in mid-build, with a total pending, in mid-halo-packet, inside
+       a sparse product and in mid-charge-output, then the whole case
+   * - ``test=reset_credit``
+     - the router leaving reset 18 cycles before and 20 cycles after the
+       block, with every credit counted
+
+Mutants
+-------
+
+The sign-off mutant check passes, with these survivors left after the tests
+were extended for the earlier ones. None of them can be caught at the top's
+ports:
+
+* a partition's one-deep pending-command latch, because the top never sends
+  a command while a partition is busy;
+* the reset value of a partition's entry count, because build clears it
+  before any record;
+* the resets of two lane pipeline valid flags, because each flag takes its
+  predecessor's value and the 16-cycle reset empties the chain anyway.
+
+One more, an internal node of a divider's leading-zero count, is a divisor
+width that no case produces, and has no test yet.
