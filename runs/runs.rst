@@ -60,11 +60,22 @@ and routing, which no run has reached yet.
      - not run
      - not run
      - 59,980
+   * - T2
+     - ``03b3969``
+     - top
+     - placement
+     - −561.7
+     - −122,871
+     - not run
+     - not run
+     - not run
+     - 59,948
 
 The flow scripts of these runs are those of ``c3d8a0d``, apart from comment
 wording and the top's grid and macro scripts, which changed after T1. P3 was
 rebuilt from a clean stamp set with the flow of ``1a86121`` and gave the same
-figures to the picosecond and the cell. Records
+figures to the picosecond and the cell. T2 is the top on the same flow, with
+the caps' reset registers kept apart in synthesis. Records
 of the runs that decided something: ``partition_placement.rst``,
 ``top_placement.rst`` and ``mutants_slot_insert.rst``. Pictures of P3 and T1
 are ``qeq_partition_placed.png`` and ``damselfly_qeq_placed.png``.

@@ -53,3 +53,31 @@ straps to that macro grid stopped pdngen with PDN-0179.
 The top also synthesizes to about 50,400 cells without buffers, against the
 45,000 that the size check allows (1.5 times 30,000). The two dividers are
 about 7,000 cells each. None of this is fixed yet.
+
+Run T2 repeated T1 with the reset registers of c01 and c23 kept apart in
+synthesis (``setattr keep`` on the reset pipeline before ``synth``). The
+reset path left the list, but the total barely moved and the worst path got
+worse:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - WNS (ps)
+     - TNS (ps)
+     - worst endpoint
+   * - T1
+     - −484.5
+     - −125,327
+     - ``u_ingress_fifo`` pointers, reset across the strip
+   * - T2
+     - −561.7
+     - −122,871
+     - ``u_link.link_out_data``, from the output credit count through the
+       word select, 1.6 ns with long repeated wires in the south cap
+
+Endpoints below −100 ps in T2 are mostly in the two dividers, the
+broadcast unit, the sequencer, the link unit, the history unit and the
+partial adders of c01 and c12. Each needs an RTL change (a registered send
+decision in the link, the μ negation a cycle earlier, a register between a
+partition crossing and its 64-bit add), and none has been made yet.

@@ -30,11 +30,11 @@ full sign-off runs have not been done yet.
 | iteration over a full matrix, reduction wait excluded | 3,300 cycles | 2,874 | bench workload run, RTL `03b3969` |
 | up leg, last partial to the north port | 6 cycles | 5 | `scripts/latency_legs.py` on the RTL |
 | down leg, totals to α or β in use | 24 cycles | 20 | `scripts/latency_legs.py` on the RTL |
-| partition placed timing at SS, 5% OCV, 35 ps | WNS ≥ −56 ps | −12.2 ps, TNS −20.5 ps (estimate, typical SRAM views) | run P3, RTL `03b3969` |
-| top placed timing at SS | WNS ≥ −56 ps | −484.5 ps, TNS −125.3 ns (open) | run T1, RTL `03b3969` |
+| partition placed timing at SS, 5% OCV, 35 ps | WNS ≥ −56 ps | −12.2 ps, TNS −20.5 ps (estimate, typical SRAM views) | run P3, RTL `03b3969`, flow `1a86121` |
+| top placed timing at SS | WNS ≥ −56 ps | −561.7 ps, TNS −122.9 ns (open) | run T2, RTL `03b3969`, flow `1a86121` |
 | partition utilization at the floorplan | 54% | 54.0% first netlist, 52.6% now | run P3 |
-| channel width | at most 12 um | 10.26 um | top floorplan, run T1 |
-| SLVT share | at most 32% of cells | 1.7% partition, 1.9% top | runs P3 and T1 |
+| channel width | at most 12 um | 10.26 um | top floorplan, run T2 |
+| SLVT share | at most 32% of cells | 1.7% partition, 1.7% top | runs P3 and T2 |
 | partition size, synthesized | 75,000 (1.5 × 50,000) | 48,604 cells | `make partition-synth`, RTL `03b3969` |
 | top size, synthesized, buffers aside | 45,000 (1.5 × 30,000) | about 50,400 (open) | `make top-synth`, RTL `03b3969` |
 | coverage, lines and branches | 90% | 99.1% and 98.5% | signoff coverage, RTL `a4fe649` |
@@ -43,9 +43,9 @@ full sign-off runs have not been done yet.
 
 Open items, each in `signoff/pending` where sign-off judges it:
 
-- The top's placed timing (−484.5 ps). The worst paths are a reset register
-  that synthesis shares between the two caps, the link output, the dealer,
-  the μ negation in front of the divider and the partial adders after each
+- The top's placed timing (−561.7 ps in run T2). The worst paths are the
+  link output's send decision, the dividers, the broadcast unit, the μ
+  negation in front of the divider and the partial adders after each
   partition crossing (`runs/top_placement.rst`).
 - The top's three SRAMs are not reached by its power grid.
 - The top synthesizes to about 50,400 logic cells against the 45,000 that
