@@ -10,7 +10,8 @@ SETTINGS_damselfly_qeq ?= flow/damselfly_qeq.tcl
 MACRO_SCRIPT_qeq_partition := flow/macro_place.py
 MACRO_SCRIPT_damselfly_qeq := flow/top_macro_place.py
 
-RTL := $(wildcard rtl/*.sv)
+# RTL of each level, as its design file lists it
+rtl_of = $(shell python3 -c "import json; print(' '.join(json.load(open('designs/$(1).json'))['files']))")
 PLATFORM := flow/platform.tcl flow/common.tcl
 ABSTRACT := $(BUILD)/$(PARTITION)/abstract
 
@@ -39,7 +40,7 @@ stamp = python3 flow/content_stamp.py $@ $(filter-out FORCE,$^) $(1)
 
 # Stage inputs by content
 $(BUILD)/%/stamps/synth: FORCE
-	@$(call stamp,$(SETTINGS_$*) flow/platform.tcl flow/synth.tcl $(RTL))
+	@$(call stamp,$(SETTINGS_$*) flow/platform.tcl flow/synth.tcl designs/$*.json $(call rtl_of,$*))
 $(BUILD)/%/stamps/floorplan: $(BUILD)/%/1_synth.v FORCE
 	@$(call stamp,$(SETTINGS_$*) $(PLATFORM) flow/floorplan.tcl flow/power.tcl flow/pdn_*.tcl \
 	  flow/settings.py $(MACRO_SCRIPT_$*) flow/scan_swap.py flow/pin_place.py)

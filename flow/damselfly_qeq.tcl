@@ -3,7 +3,7 @@
 # Synthesis
 # The partition is a black box here, timed and placed from its own abstract.
 set top_module damselfly_qeq
-set rtl_files [concat rtl/qeq_pkg.sv [lsearch -all -inline -not [lsort [glob rtl/*.sv]] rtl/qeq_pkg.sv]]
+set rtl_files [design_files designs/damselfly_qeq.json]
 set partition_views build/qeq_partition/abstract
 set synth_blackboxes {qeq_partition}
 set block_lefs [list $partition_views/qeq_partition.lef]

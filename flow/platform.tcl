@@ -67,3 +67,8 @@ set tie_low {TIELOx1_ASAP7_75t_L L}
 set buffer_cell BUFx2_ASAP7_75t_L
 set rc_file $platform_dir/setRC.tcl
 set tracks_file $platform_dir/openRoad/make_tracks.tcl
+
+# RTL of a level, in the order that its design file lists it
+proc design_files {path} {
+  exec python3 -c "import json, sys; print(' '.join(json.load(open(sys.argv\[1\]))\['files'\]))" $path
+}

@@ -2,7 +2,7 @@
 
 # Synthesis
 set top_module qeq_partition
-set rtl_files [concat rtl/qeq_pkg.sv [lsearch -all -inline -not [lsort [glob rtl/*.sv]] rtl/qeq_pkg.sv]]
+set rtl_files [design_files designs/qeq_partition.json]
 set synth_blackboxes {}
 set block_lefs {}
 array set block_libs {ss {} tt {} ff {}}
