@@ -16,7 +16,7 @@ PLATFORM := flow/platform.tcl flow/common.tcl
 ABSTRACT := $(BUILD)/$(PARTITION)/abstract
 
 .PHONY: partition-synth partition-floorplan partition-gpl partition-place partition-abstract \
-        top-synth top-floorplan top-place early pictures check-floorplan FORCE
+        partition-cts partition-route partition-final top-synth top-floorplan top-place top-cts top-route top-final early pictures check-floorplan FORCE
 .SECONDARY:
 
 partition-synth: $(BUILD)/$(PARTITION)/1_synth.v
@@ -25,9 +25,15 @@ partition-gpl: $(BUILD)/$(PARTITION)/3_gpl.odb $(BUILD)/$(PARTITION)/3_gpl.check
 partition-place: $(BUILD)/$(PARTITION)/3_place.odb $(BUILD)/$(PARTITION)/3_place.checked
 partition-abstract: $(ABSTRACT)/$(PARTITION).lef $(ABSTRACT)/$(PARTITION)_ss.lib \
   $(ABSTRACT)/$(PARTITION)_tt.lib $(ABSTRACT)/$(PARTITION)_ff.lib
+partition-cts: $(BUILD)/$(PARTITION)/4_cts.odb
+partition-route: $(BUILD)/$(PARTITION)/5_2_route.odb
+partition-final: $(BUILD)/$(PARTITION)/6_final.gds
 top-synth: $(BUILD)/$(TOP)/1_synth.v
 top-floorplan: $(BUILD)/$(TOP)/2_floorplan.odb
 top-place: $(BUILD)/$(TOP)/3_place.odb $(BUILD)/$(TOP)/3_place.checked
+top-cts: $(BUILD)/$(TOP)/4_cts.odb
+top-route: $(BUILD)/$(TOP)/5_2_route.odb
+top-final: $(BUILD)/$(TOP)/6_final.gds
 
 # Stage environment and runners
 STAGE_ENV = SETTINGS=$(SETTINGS_$*) BUILD_DIR=$(BUILD)/$* NUM_CORES=$(NUM_CORES)
@@ -77,6 +83,26 @@ $(BUILD)/%/3_gpl.odb: $(BUILD)/%/stamps/gpl
 $(BUILD)/%/3_place.odb: $(BUILD)/%/stamps/place
 	$(call run_openroad,3_3_place,flow/place.tcl)
 
+# Clock tree, routing and the final layout
+$(BUILD)/%/stamps/cts: $(BUILD)/%/3_place.odb FORCE
+	@$(call stamp,$(SETTINGS_$*) $(PLATFORM) flow/cts.tcl constraints/$*_func.sdc)
+$(BUILD)/%/stamps/grt: $(BUILD)/%/4_cts.odb FORCE
+	@$(call stamp,$(SETTINGS_$*) $(PLATFORM) flow/global_route.tcl constraints/$*_func.sdc)
+$(BUILD)/%/stamps/route: $(BUILD)/%/5_1_grt.odb FORCE
+	@$(call stamp,$(SETTINGS_$*) $(PLATFORM) flow/detail_route.tcl)
+$(BUILD)/%/stamps/final: $(BUILD)/%/5_2_route.odb FORCE
+	@$(call stamp,$(SETTINGS_$*) $(PLATFORM) flow/finish.tcl flow/stream.tcl)
+$(BUILD)/%/4_cts.odb: $(BUILD)/%/stamps/cts
+	$(call run_openroad,4_cts,flow/cts.tcl)
+$(BUILD)/%/5_1_grt.odb: $(BUILD)/%/stamps/grt
+	$(call run_openroad,5_1_grt,flow/global_route.tcl)
+$(BUILD)/%/5_2_route.odb: $(BUILD)/%/stamps/route
+	$(call run_openroad,5_2_route,flow/detail_route.tcl)
+$(BUILD)/%/6_final.odb: $(BUILD)/%/stamps/final
+	$(call run_openroad,6_final,flow/finish.tcl)
+$(BUILD)/%/6_final.gds: $(BUILD)/%/6_final.odb
+	$(STAGE_ENV) tclsh flow/stream.tcl > $(LOG)/6_stream.log 2>&1 || { tail -40 $(LOG)/6_stream.log; exit 1; }
+
 # Flow checks after global and after detailed placement, a session a mode
 $(BUILD)/%/3_gpl.checked: $(BUILD)/%/stamps/checks_3_gpl
 	$(call run_openroad,3_2_check_func,flow/check_design.tcl,MODE=func STAGE=3_gpl)
@@ -88,7 +114,7 @@ $(BUILD)/%/3_place.checked: $(BUILD)/%/stamps/checks_3_place
 	@touch $@
 
 # Partition abstract: Liberty at each corner in its own session, then the LEF
-$(BUILD)/%/stamps/abstract: $(BUILD)/%/3_place.odb FORCE
+$(BUILD)/%/stamps/abstract: $(BUILD)/%/6_final.odb FORCE
 	@$(call stamp,$(SETTINGS_$*) $(PLATFORM) flow/abstract.tcl constraints/$*_func.sdc)
 $(BUILD)/%/abstract/views.ok: $(BUILD)/%/stamps/abstract
 	$(call run_openroad,4_abstract_ss,flow/abstract.tcl,CORNER=ss)

@@ -6,12 +6,14 @@ set views $build/abstract
 file mkdir $views
 
 # One corner a session, so the model takes that corner's clock-to-output
-load_database 3_place $corner
-source $rc_file
-set_routing_layers -signal $min_routing_layer-$max_routing_layer
-estimate_parasitics -placement
+# The routed layout is extracted with the platform's rules.
+load_database 6_final $corner
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $rcx_rules
 set ::abstract_view 1
+set ::clock_tree_built 1
 read_sdc_strict $sdc_files(func)
+set_propagated_clock [all_clocks]
 write_timing_model -library_name ${top_module}_$corner -cell_name $top_module $views/${top_module}_$corner.lib
 
 if {$corner ne "ss"} {

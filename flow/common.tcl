@@ -57,6 +57,42 @@ proc read_sdc_strict {path} {
   }
 }
 
+# Fences
+# Repair buffers join no fence, and where the fences cover every row they
+# would find no place. Each joins the fence that it stands in, or else the
+# nearest one, and moves to that fence's edge, since the legalizer only
+# looks a few rows away.
+proc join_fences {} {
+  set block [ord::get_db_block]
+  set fences {}
+  foreach region [$block getRegions] {
+    set box [lindex [$region getBoundaries] 0]
+    lappend fences [list [$block findGroup [$region getName]] [$box yMin] [$box yMax]]
+  }
+  if {![llength $fences]} {
+    return
+  }
+  foreach inst [$block getInsts] {
+    if {[$inst getGroup] ne "NULL" || [$inst isFixed]} continue
+    set y [lindex [$inst getLocation] 1]
+    set best ""
+    set distance Inf
+    foreach fence $fences {
+      lassign $fence group low high
+      set away [expr {$y < $low ? $low - $y : ($y > $high ? $y - $high : 0)}]
+      if {$away < $distance} {
+        set best $group
+        set distance $away
+        set inside [expr {$y < $low ? $low : min($y, $high - [[$inst getMaster] getHeight])}]
+      }
+    }
+    $best addInst $inst
+    if {$distance > 0} {
+      $inst setLocation [lindex [$inst getLocation] 0] $inside
+    }
+  }
+}
+
 # Stage end
 proc save_stage {name} {
   global build

@@ -7,6 +7,7 @@ set rtl_files [design_files designs/damselfly_qeq.json]
 set partition_views build/qeq_partition/abstract
 set synth_blackboxes {qeq_partition}
 set block_lefs [list $partition_views/qeq_partition.lef]
+set block_gds [list build/qeq_partition/6_final.gds]
 array set block_libs [list \
   ss $partition_views/qeq_partition_ss.lib \
   tt $partition_views/qeq_partition_tt.lib \
@@ -110,3 +111,15 @@ set setup_margin_ps 0
 # Each repair pass at the top retimes the long nets across the strip and
 # takes seconds, so the top gets fewer passes than the partition.
 set repair_passes 200
+
+# Clock tree
+set min_clock_layer M4
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set sram_clock_lead_ps 40
+set hold_margin_ps 10
+set hold_buffer_percent 20
+
+# Routing
+set route_adjustment 0.25
+set route_iterations 64

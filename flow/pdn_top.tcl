@@ -21,9 +21,12 @@ add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid partition -layers {M7 M8}
 
 # SRAMs
-# M5 straps cross their M4 supply bars and climb to M7.
+# M5 straps cross their M4 supply bars. M5 and M7 both run north and south,
+# so M6 straps across the macro join the two.
 define_pdn_grid -name sram -macro -cells $sram_masters -voltage_domains CORE \
   -orient $allowed_orientations -halo [lrepeat 4 $macro_halo]
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.0
+add_pdn_stripe -grid sram -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_connect -grid sram -layers {M4 M5}
-add_pdn_connect -grid sram -layers {M5 M7} -cut_pitch 0.078
+add_pdn_connect -grid sram -layers {M5 M6}
+add_pdn_connect -grid sram -layers {M6 M7} -cut_pitch 0.078

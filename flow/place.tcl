@@ -20,42 +20,6 @@ set unit [[ord::get_db_block] getDbUnitsPerMicron]
 insert_buffer -buffer_cell $buffer_cell -net scan_en -buffer_name scan_en_port_buffer \
   -location [list [expr {[$pin_box xCenter] / double($unit)}] [expr {[$pin_box yCenter] / double($unit)}]]
 
-# Fences
-# Repair buffers join no fence, and where the fences cover every row they
-# would find no place. Each joins the fence that it stands in, or else the
-# nearest one, and moves to that fence's edge, since the legalizer only
-# looks a few rows away.
-proc join_fences {} {
-  set block [ord::get_db_block]
-  set fences {}
-  foreach region [$block getRegions] {
-    set box [lindex [$region getBoundaries] 0]
-    lappend fences [list [$block findGroup [$region getName]] [$box yMin] [$box yMax]]
-  }
-  if {![llength $fences]} {
-    return
-  }
-  foreach inst [$block getInsts] {
-    if {[$inst getGroup] ne "NULL" || [$inst isFixed]} continue
-    set y [lindex [$inst getLocation] 1]
-    set best ""
-    set distance Inf
-    foreach fence $fences {
-      lassign $fence group low high
-      set away [expr {$y < $low ? $low - $y : ($y > $high ? $y - $high : 0)}]
-      if {$away < $distance} {
-        set best $group
-        set distance $away
-        set inside [expr {$y < $low ? $low : min($y, $high - [[$inst getMaster] getHeight])}]
-      }
-    }
-    $best addInst $inst
-    if {$distance > 0} {
-      $inst setLocation [lindex [$inst getLocation] 0] $inside
-    }
-  }
-}
-
 # Slew, capacitance and fanout
 # Gain-based buffering is off. On this netlist it ran for over half an hour,
 # while the plain repair takes under three minutes.

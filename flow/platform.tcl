@@ -72,3 +72,12 @@ set tracks_file $platform_dir/openRoad/make_tracks.tcl
 proc design_files {path} {
   exec python3 -c "import json, sys; print(' '.join(json.load(open(sys.argv\[1\]))\['files'\]))" $path
 }
+
+# Filler, extraction and streaming
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+set rcx_rules $platform_dir/rcx_patterns.rules
+set klayout_tech $platform_dir/KLayout/asap7.lyt
+set cell_gds [list \
+  $platform_dir/gds/asap7sc7p5t_28_L_220121a.gds \
+  $platform_dir/gds/asap7sc7p5t_28_SL_220121a.gds \
+  $platform_dir/gds/asap7sc7p5t_28_R_220121a.gds]

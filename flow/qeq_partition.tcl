@@ -5,6 +5,7 @@ set top_module qeq_partition
 set rtl_files [design_files designs/qeq_partition.json]
 set synth_blackboxes {}
 set block_lefs {}
+set block_gds {}
 array set block_libs {ss {} tt {} ff {}}
 set abc_delay_ps 900
 set abc_load_ff 3.898
@@ -81,3 +82,18 @@ set scan_band 2.7
 set place_density 0.62
 set setup_margin_ps 0
 set repair_passes 10000
+
+# Clock tree
+# The SRAM clock pins take a tap about 40 ps ahead of the registers' mean
+# arrival. Hold is repaired with a margin for the few picoseconds that flat
+# timing at the top loses against the partition alone.
+set min_clock_layer M4
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set sram_clock_lead_ps 40
+set hold_margin_ps 10
+set hold_buffer_percent 20
+
+# Routing
+set route_adjustment 0.25
+set route_iterations 64
