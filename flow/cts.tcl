@@ -16,11 +16,18 @@ set_wire_rc -clock -layer M5
 # arrival far from the registers'. They are taken off the clock net here and
 # hung on the register tree once it is built.
 set sram_clocks {}
+set block_clocks {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ni $sram_masters} continue
-  set pin [$inst findITerm clk]
-  lappend sram_clocks [list $inst [[$pin getNet] getName]]
-  $pin disconnect
+  set master [[$inst getMaster] getName]
+  if {$master in $sram_masters} {
+    set pin [$inst findITerm clk]
+    lappend sram_clocks [list $inst [[$pin getNet] getName]]
+    $pin disconnect
+  } elseif {$master in $synth_blackboxes} {
+    set pin [$inst findITerm clk]
+    lappend block_clocks [list $inst [[$pin getNet] getName]]
+    $pin disconnect
+  }
 }
 
 # Register tree
@@ -67,11 +74,16 @@ source /opt/signoff/sdc.tcl
 set target [expr {[mean_clock_arrival clk ss] - $sram_clock_lead_ps}]
 foreach entry $sram_clocks {
   lassign $entry inst old_net
-  set box [$inst getBBox]
+  set box [[$inst findITerm clk] getBBox]
+  set x [$box xCenter]
+  set y [$box yCenter]
   set nets {}
-  foreach near [clock_buffers_near [$box xMin] [expr {([$box yMin] + [$box yMax]) / 2}]] {
-    set nets [tree_nets_above [lindex $near 1]]
-    if {[llength $nets]} break
+  set leaves 0
+  foreach near [clock_buffers_near $x $y] {
+    set above [tree_nets_above [lindex $near 1]]
+    if {![llength $above]} continue
+    lappend nets {*}$above
+    if {[incr leaves] == $sram_tap_candidates} break
   }
   set best ""
   set best_error Inf
@@ -85,6 +97,15 @@ foreach entry $sram_clocks {
   }
   [$inst findITerm clk] connect $best
 }
+
+# Partition clock pins
+# A partition's registers sit a whole tree below its clock pin, so the pin
+# is hung on the root net, and the top's registers land near the
+# partition's own mean arrival.
+foreach entry $block_clocks {
+  lassign $entry inst old_net
+  [$inst findITerm clk] connect [$block findNet $old_net]
+}
 estimate_parasitics -placement
 repair_clock_nets
 detailed_placement
@@ -97,8 +118,14 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # Setup, then hold at both corners
+# Legalizing the hold buffers moves cells on setup paths, so setup is
+# repaired once more after they are placed.
 repair_timing -setup -setup_margin $setup_margin_ps -max_passes $repair_passes
 repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent $hold_buffer_percent
+join_fences
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin_ps -max_passes $repair_passes
 join_fences
 detailed_placement
 optimize_mirroring

@@ -23,7 +23,11 @@ insert_buffer -buffer_cell $buffer_cell -net scan_en -buffer_name scan_en_port_b
 # Slew, capacitance and fanout
 # Gain-based buffering is off. On this netlist it ran for over half an hour,
 # while the plain repair takes under three minutes.
+# scan_en is held at 0 in this mode, and repair_design leaves a constant net
+# alone, so its case analysis is lifted while the shift tree is buffered.
+unset_case_analysis [get_ports scan_en]
 repair_design -buffer_gain 0
+set_case_analysis 0 [get_ports scan_en]
 join_fences
 detailed_placement
 

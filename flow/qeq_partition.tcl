@@ -7,7 +7,10 @@ set synth_blackboxes {}
 set block_lefs {}
 set block_gds {}
 array set block_libs {ss {} tt {} ff {}}
-set abc_delay_ps 900
+# ABC's delay target leaves room for the wires, clock uncertainty and
+# derates that placement adds. At 900 ps it mapped the partial-sum adders
+# as chains of 4-bit blocks that missed by 50 ps after the clock tree.
+set abc_delay_ps 700
 set abc_load_ff 3.898
 
 # Constraints by mode, with func driving placement and repair
@@ -91,6 +94,7 @@ set min_clock_layer M4
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_root_buffer BUFx12_ASAP7_75t_L
 set sram_clock_lead_ps 40
+set sram_tap_candidates 12
 set hold_margin_ps 10
 set hold_buffer_percent 20
 

@@ -28,7 +28,12 @@ back unchanged.
 
 Targets: the RTL by default; --via-yosys for the RTL as elaborated by Yosys
 (read_slang, proc), which Icarus parses where it can't parse the sources; or
---netlist for synthesized or final netlists with the ASAP7 cell models.
+--netlist for synthesized, placed or final netlists with the ASAP7 cell models.
+
+Given the partition's netlist alone, the check runs on qeq_partition with a
+bench that the script writes: rst_n low for 16 cycles, then pt_valid and
+rv_valid are watched from the first rising edge after rst_n rises, through an
+idle window and the commands build, seal and charge with rv_ready high.
 """
 
 EPILOG = """\
@@ -42,12 +47,136 @@ take the else branch.
 
 Netlists: give the top netlist and the partition netlist, as in
   --netlist TOP_NETLIST.v --netlist PARTITION_NETLIST.v
-A top with one port per bit is reached through a generated bus wrapper. The RVT cell models are copied for the LVT and SLVT names that the netlists
-use. Icarus runs without specify blocks, which makes the delayed timing-check
-signals plain copies.
+or the partition netlist alone. A top with one port per bit is reached
+through a generated bus wrapper. The cell library is the platform's own
+Verilog (verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v, with its clock gate and
+scan flops), whose RVT models are copied for the LVT and SLVT names that the
+netlists use. Icarus runs without specify blocks, which makes the delayed
+timing-check signals plain copies. Physical-only cells (taps) get empty
+modules. The SRAMs are the platform's fakeram models with a plain write and
+the project's fakeram7_64x256 model.
 
 To see the check fail, leave one control input unknown throughout, for
-example --x-input pair_valid.
+example --x-input pair_valid, or give --cut-reset OUTPUT with a netlist: a
+copy of the level's netlist then has the register that drives that output
+fed from its own QN, so that reset never reaches it and it keeps its unknown
+power-up value (for example --cut-reset pt_valid on the partition).
+"""
+
+
+PARTITION_BENCH = """\
+// Written by scripts/four_state_reset.py: four-state reset bench of qeq_partition
+`timescale 1ns / 1ps
+
+module qeq_partition_four_state_tb;
+
+  localparam int RESET_CYCLES = 16;
+  localparam int SIGNALS = 2;
+
+  logic         clk = 1'b0;
+  logic         rst_n = 1'b0;
+  logic         pr_valid = 1'b0;
+  logic [43:0]  pr_data = '0;
+  logic         sc_valid = 1'b0;
+  logic [3:0]   sc_command = '0;
+  logic [63:0]  sc_data = '0;
+  wire          pt_valid;
+  wire  [255:0] pt_data;
+  logic         db_valid = 1'b0;
+  logic [1:0]   db_own = '0;
+  logic         db_kind = 1'b0;
+  logic [7:0]   db_address = '0;
+  logic [127:0] db_data = '0;
+  wire          rv_valid;
+  logic         rv_ready = 1'b1;
+  wire  [5:0]   rv_row;
+  wire  [63:0]  rv_data;
+  logic         scan_en = 1'b0;
+  logic [7:0]   scan_in = '0;
+  wire  [7:0]   scan_out;
+
+  qeq_partition dut (.*);
+
+  always begin
+    #0.556 clk = 1'b1;
+    #0.555 clk = 1'b0;
+  end
+
+  int idle_cycles = 300;
+  int traffic_cycles = 6000;
+  int rise_count = 0;
+  int phase = 0;
+  int checked [2];
+  int unknown_count [SIGNALS][2];
+  int first_unknown [SIGNALS][2];
+  int responses = 0;
+  int row_values = 0;
+  int step = 0;
+  int wait_cycles = 0;
+  wire [SIGNALS-1:0] watched = {rv_valid, pt_valid};
+  string names [SIGNALS] = '{"pt_valid", "rv_valid"};
+  string windows [2] = '{"idle", "traffic"};
+
+  // Build, seal and charge, each after the previous response
+  task automatic command_step();
+    sc_valid = 1'b0;
+    if (phase == 0)
+      return;
+    if (wait_cycles > 0) begin
+      wait_cycles--;
+      return;
+    end
+    case (step)
+      0: begin sc_valid = 1'b1; sc_command = 4'd1; step = 1; wait_cycles = 20; end
+      1: begin sc_valid = 1'b1; sc_command = 4'd2; step = 2; end
+      2: if (responses > 0) begin sc_valid = 1'b1; sc_command = 4'd9; step = 3; end
+      3: if (row_values >= 64) begin step = 4; wait_cycles = 50; end
+      4: finish_run();
+    endcase
+  endtask
+
+  always @(negedge clk) begin
+    if (rst_n)
+      rise_count++;
+    if (rise_count == idle_cycles)
+      phase = 1;
+    if (rise_count > 0) begin
+      checked[phase]++;
+      for (int s = 0; s < SIGNALS; s++)
+        if ($isunknown(watched[s])) begin
+          if (unknown_count[s][phase] == 0)
+            first_unknown[s][phase] = rise_count;
+          unknown_count[s][phase]++;
+        end
+      if (pt_valid === 1'b1)
+        responses++;
+      if (rv_valid === 1'b1)
+        row_values++;
+      command_step();
+    end
+    if (rise_count == idle_cycles + traffic_cycles)
+      finish_run();
+  end
+
+  task automatic finish_run();
+    $display("NOTE pt_ responses %0d, rv_ row values %0d, commands sent %0d of 3", responses, row_values,
+             step > 3 ? 3 : step);
+    for (int p = 0; p < 2; p++)
+      for (int s = 0; s < SIGNALS; s++)
+        $display("XCHECK %s %s checked %0d unknown %0d first %0d", windows[p], names[s], checked[p],
+                 unknown_count[s][p], first_unknown[s][p]);
+    $display("FOUR-STATE END cycle %0d", rise_count);
+    $finish;
+  endtask
+
+  initial begin
+    void'($value$plusargs("idle_cycles=%d", idle_cycles));
+    void'($value$plusargs("traffic_cycles=%d", traffic_cycles));
+    repeat (RESET_CYCLES) @(negedge clk);
+    #0.333 rst_n = 1'b1;
+  end
+
+endmodule
 """
 
 
@@ -63,9 +192,9 @@ def cell_models(netlists, build):
         flavours.update(re.findall(r"_ASAP7_75t_(SL|L)\b", netlist.read_text(errors="replace")))
 
     # The copies leave out the UDPs, which the RVT files already define
+    text = "\n".join(path.read_text(errors="replace") for path in files)
+    text = re.sub(r"^\s*primitive\b.*?^\s*endprimitive\b", "", text, flags=re.S | re.M)
     for flavour in sorted(flavours):
-        text = "\n".join(path.read_text(errors="replace") for path in files)
-        text = re.sub(r"^\s*primitive\b.*?^\s*endprimitive\b", "", text, flags=re.S | re.M)
         target = build / f"asap7_cells_{flavour}.v"
         target.write_text(re.sub(r"_ASAP7_75t_R\b", f"_ASAP7_75t_{flavour}", text))
         files.append(target)
@@ -112,6 +241,57 @@ def port_wrapper(netlists, build):
     return target
 
 
+def physical_cells(netlists, models, build):
+    """Empty modules for the cells without a model that the netlists instantiate without connections."""
+    names = set()
+    for netlist in netlists:
+        names.update(re.findall(r"^\s*(\w+)\s+\S+\s*\(\s*\);", netlist.read_text(errors="replace"), re.M))
+    for model in models:
+        names -= set(re.findall(r"^\s*module\s+(\w+)", model.read_text(errors="replace"), re.M))
+    target = build / "physical_cells.v"
+    target.write_text("".join(f"module {name};\nendmodule\n" for name in sorted(names)))
+    return target
+
+
+def cut_reset(netlist, output, build):
+    """Copies a netlist with the register behind an output fed from its own QN."""
+    text = netlist.read_text(errors="replace")
+    instance = re.compile(r"^\s*(\w+)\s+(\\\S+ |\w+)\s*\((.*?)\);", re.S | re.M)
+    drivers = {}
+    for match in instance.finditer(text):
+        master, connections = match.group(1), match.group(3)
+        pins = dict(re.findall(r"\.(\w+)\(\s*(\\\S+ |[\w\[\]]+)\s*\)", connections))
+        for pin in ("Y", "QN"):
+            if pin in pins:
+                drivers[pins[pin].strip()] = (master, match, pins)
+    net = output
+    for _ in range(20):
+        if net not in drivers:
+            fail(f"--cut-reset: no cell drives {net} in {netlist}")
+        master, match, pins = drivers[net]
+        if re.match(r"(SDF|DFF)", master):
+            break
+        if not re.match(r"(BUF|INV|HB)", master) or "A" not in pins:
+            fail(f"--cut-reset: {output} is driven through {master}, not a register behind buffers")
+        net = pins["A"].strip()
+    else:
+        fail(f"--cut-reset: no register found behind {output}")
+    connections = match.group(3)
+    changed = re.sub(r"\.D\(\s*(\\\S+ |[\w\[\]]+)\s*\)", f".D({pins['QN']})", connections, count=1)
+    print(f"cut reset: {match.group(2).strip()} drives {output}, its D now comes from its own QN "
+          f"({pins['QN'].strip()})")
+    target = build / f"{netlist.stem}_cut_{output}.v"
+    target.write_text(text[:match.start(3)] + changed + text[match.end(3):])
+    return target
+
+
+def partition_bench(build):
+    """Writes the partition's four-state bench."""
+    target = build / "qeq_partition_four_state_tb.sv"
+    target.write_text(PARTITION_BENCH)
+    return target
+
+
 def yosys_elaborate(rtl, models, build, timeout):
     script = build / "elaborate.ys"
     output = build / "damselfly_qeq_elaborated.v"
@@ -142,6 +322,8 @@ def main():
                         help="Verilog netlist, repeated for the top and the partition")
     target.add_argument("--via-yosys", action="store_true", help="simulate the RTL as elaborated by Yosys")
     parser.add_argument("--x-input", choices=X_INPUTS, help="leave this input unknown throughout")
+    parser.add_argument("--cut-reset", metavar="OUTPUT",
+                        help="with --netlist: feed the register behind OUTPUT from its own QN in a copy")
     parser.add_argument("--idle-cycles", type=int, default=300, help="idle window after reset (default 300)")
     parser.add_argument("--traffic-cycles", type=int, default=6000,
                         help="longest traffic window (default 6000); it ends 100 cycles after the status packet")
@@ -154,6 +336,9 @@ def main():
     build = arguments.build.resolve()
     build.mkdir(parents=True, exist_ok=True)
     bench = ROOT / "tests/four_state/qeq_four_state_tb.sv"
+    top = "qeq_four_state_tb"
+    if arguments.cut_reset and not arguments.netlist:
+        fail("--cut-reset needs --netlist")
     sram_models = [ROOT / "tb/models/fakeram7_64x256.sv", sram_model("fakeram_256x128", build),
                    sram_model("fakeram_256x64", build)]
     for required in [bench] + sram_models + arguments.netlist:
@@ -164,7 +349,24 @@ def main():
     defines = []
     if arguments.netlist:
         netlists = [path.resolve() for path in arguments.netlist]
-        design = netlists + [port_wrapper(netlists, build)] + cell_models(netlists, build)
+        modules = [set(re.findall(r"^\s*module\s+(\w+)", path.read_text(errors="replace"), re.M))
+                   for path in netlists]
+        at_top = any("damselfly_qeq" in found for found in modules)
+        if not any("qeq_partition" in found for found in modules):
+            fail("no module qeq_partition in the netlists")
+        if arguments.cut_reset:
+            level = "damselfly_qeq" if at_top else "qeq_partition"
+            index = next(number for number, found in enumerate(modules) if level in found)
+            netlists[index] = cut_reset(netlists[index], arguments.cut_reset, build)
+        cells = cell_models(netlists, build)
+        design = netlists + cells + [physical_cells(netlists, cells, build)]
+        if at_top:
+            design.append(port_wrapper(netlists, build))
+        else:
+            if arguments.x_input:
+                fail("--x-input drives an input of the top, so it needs the top netlist")
+            bench = partition_bench(build)
+            top = "qeq_partition_four_state_tb"
         defines = ["-DNETLIST", "-gno-specify"]
         label = "netlist " + ", ".join(str(path) for path in netlists)
     else:
@@ -182,8 +384,8 @@ def main():
             label = "RTL"
 
     # Build
-    program = build / "qeq_four_state_tb.vvp"
-    command = ["iverilog", "-g2012", *defines, "-s", "qeq_four_state_tb", "-o", str(program), str(bench)]
+    program = build / f"{top}.vvp"
+    command = ["iverilog", "-g2012", *defines, "-s", top, "-o", str(program), str(bench)]
     command += [str(path) for path in design + sram_models]
     log = build / "build.log"
     status = run(command, log, arguments.timeout)

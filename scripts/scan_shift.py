@@ -342,21 +342,21 @@ def main():
     if other:
         fail(f"no model for {', '.join(other)}")
 
-    # Every SRAM instance, reached through the partitions at the top
-    top_srams = [name for master, name in instances(texts[0]) if master.startswith("fakeram")]
-    partition_names = [name for master, name in instances(texts[0]) if master == PARTITION]
+    # Every SRAM's ce_in, reached through the partitions at the top
+    def escaped(name):
+        return name if re.fullmatch(r"\w+", name) else f"\\{name} "
+
+    srams = [name for master, name in instances(texts[0]) if master.startswith("fakeram")]
+    enables = [f"dut.{escaped(name)}.ce_in" for name in srams]
     if at_top:
-        if sorted(partition_names) != [f"u_partition_{n}" for n in range(4)]:
-            fail(f"the top holds partitions {partition_names}, not u_partition_0 to 3")
+        partitions = sorted(name for master, name in instances(texts[0]) if master == PARTITION)
+        if partitions != [f"u_partition_{index}" for index in range(4)]:
+            fail(f"the top holds partitions {partitions}, not u_partition_0 to 3")
         inner = [name for master, name in instances(texts[1]) if master.startswith("fakeram")]
-        srams = top_srams + [f"{part}.{name}" for part in sorted(partition_names) for name in inner]
-    else:
-        srams = top_srams
+        srams += [f"{partition}.{name}" for partition in partitions for name in inner]
+        enables += [f"dut.{partition}.{escaped(name)}.ce_in" for partition in partitions for name in inner]
     if not srams:
         fail("the netlist holds no SRAM")
-
-    def reference(path):
-        return ".".join(part if re.fullmatch(r"\w+", part) else f"\\{part} " for part in path)
 
     # The DUT instance with every other input tied low, and the SRAM enables
     ports = module_ports(texts[0], level)
@@ -369,21 +369,19 @@ def main():
         else:
             connections.append(f"    .{name}()")
     include = build / "scan_shift_dut.svh"
-    paths = [["dut"] + ([name.split(".", 1)[0], name.split(".", 1)[1]] if at_top and name.startswith("u_partition_")
-                        else [name]) for name in srams]
     include.write_text(
         "// Written by scripts/scan_shift.py\n"
         f"  {level} dut (\n" + ",\n".join(connections) + "\n  );\n\n"
         f"  localparam int SRAMS = {len(srams)};\n"
-        f"  wire [SRAMS-1:0] sram_enable = {{\n"
-        + ",\n".join(f"    {reference(path)}.ce_in" for path in reversed(paths)) + "\n  };\n")
+        "  wire [SRAMS-1:0] sram_enable = {\n"
+        + ",\n".join(f"    {enable}" for enable in reversed(enables)) + "\n  };\n")
 
     # Build
     cycles = max(expected.values()) + arguments.margin
     obj = build / "obj"
     command = ["verilator", "--binary", "--timing", "-j", "4", "--threads", "1", "-Wno-fatal", "-Wno-lint",
-               "-Wno-style", "-Wno-MULTIDRIVEN", "-Wno-SPECIFYIGN", "-Wno-TIMESCALEMOD", "--top-module", "qeq_scan_shift_tb",
-               "-Mdir", str(obj), "-o", "qeq_scan_shift_tb", f"-I{build}",
+               "-Wno-style", "-Wno-MULTIDRIVEN", "-Wno-SPECIFYIGN", "-Wno-TIMESCALEMOD",
+               "--top-module", "qeq_scan_shift_tb", "-Mdir", str(obj), "-o", "qeq_scan_shift_tb", f"-I{build}",
                str(build / "cells.v"), *[str(path) for path in sram_files], *[str(path) for path in netlists],
                str(bench)]
     log = build / "build.log"
@@ -410,25 +408,20 @@ def main():
         print(tail(log))
         fail(f"simulation ended without finishing (status {status}), see {log}")
 
-    # Streams by chain
-    inputs = [[] for _ in range(CHAINS)]
-    outputs = [[] for _ in range(CHAINS)]
-    for line in trace.read_text().splitlines():
-        _, scan_in, scan_out = line.split()
-        for chain in range(CHAINS):
-            inputs[chain].append(scan_in[CHAINS - 1 - chain])
-            outputs[chain].append(scan_out[CHAINS - 1 - chain])
-    if len(inputs[0]) != cycles:
-        fail(f"trace holds {len(inputs[0])} cycles, expected {cycles}")
+    # Streams by chain, as strings of 0 and 1 in cycle order
+    lines = [line.split() for line in trace.read_text().splitlines()]
+    if len(lines) != cycles:
+        fail(f"trace holds {len(lines)} cycles, expected {cycles}")
+    inputs = ["".join(line[1][CHAINS - 1 - chain] for line in lines) for chain in range(CHAINS)]
+    outputs = ["".join(line[2][CHAINS - 1 - chain] for line in lines) for chain in range(CHAINS)]
 
     def delay(stream_in, stream_out):
-        """The smallest delay at which scan_out repeats scan_in, with the inversion, or None."""
-        flipped = ["1" if bit == "0" else "0" if bit == "1" else bit for bit in stream_in]
-        for shift in range(0, cycles - arguments.margin // 2):
-            tail_out = "".join(stream_out[shift:])
-            if tail_out == "".join(stream_in[:cycles - shift]):
+        """The smallest delay and inversion at which scan_out repeats scan_in to the end, or None."""
+        flipped = stream_in.translate(str.maketrans("01", "10"))
+        for shift in range(cycles - arguments.margin // 2):
+            if stream_out[shift:] == stream_in[:cycles - shift]:
                 return shift, 0
-            if tail_out == "".join(flipped[:cycles - shift]):
+            if stream_out[shift:] == flipped[:cycles - shift]:
                 return shift, 1
         return None, None
 

@@ -15,6 +15,161 @@ sdc = ["constraints/damselfly_qeq_func.sdc"]
 name = "shift"
 sdc = ["constraints/damselfly_qeq_shift.sdc"]
 
+# Supply bumps
+# Each rail has a bump every 50 um in both directions, on its own M9 straps
+# (VDD straps centred at x = 7 + 25 k um, VSS at x = 5 + 25 k um), the two
+# rails offset by 25 um in x.
+[power]
+mode = "func"
+sources.VDD = [
+  ["M9", 7.0, 25.0],
+  ["M9", 7.0, 75.0],
+  ["M9", 7.0, 125.0],
+  ["M9", 7.0, 175.0],
+  ["M9", 7.0, 225.0],
+  ["M9", 7.0, 275.0],
+  ["M9", 7.0, 325.0],
+  ["M9", 7.0, 375.0],
+  ["M9", 7.0, 425.0],
+  ["M9", 7.0, 475.0],
+  ["M9", 7.0, 525.0],
+  ["M9", 7.0, 575.0],
+  ["M9", 7.0, 625.0],
+  ["M9", 7.0, 675.0],
+  ["M9", 7.0, 725.0],
+  ["M9", 7.0, 775.0],
+  ["M9", 7.0, 825.0],
+  ["M9", 7.0, 875.0],
+  ["M9", 57.0, 25.0],
+  ["M9", 57.0, 75.0],
+  ["M9", 57.0, 125.0],
+  ["M9", 57.0, 175.0],
+  ["M9", 57.0, 225.0],
+  ["M9", 57.0, 275.0],
+  ["M9", 57.0, 325.0],
+  ["M9", 57.0, 375.0],
+  ["M9", 57.0, 425.0],
+  ["M9", 57.0, 475.0],
+  ["M9", 57.0, 525.0],
+  ["M9", 57.0, 575.0],
+  ["M9", 57.0, 625.0],
+  ["M9", 57.0, 675.0],
+  ["M9", 57.0, 725.0],
+  ["M9", 57.0, 775.0],
+  ["M9", 57.0, 825.0],
+  ["M9", 57.0, 875.0],
+  ["M9", 107.0, 25.0],
+  ["M9", 107.0, 75.0],
+  ["M9", 107.0, 125.0],
+  ["M9", 107.0, 175.0],
+  ["M9", 107.0, 225.0],
+  ["M9", 107.0, 275.0],
+  ["M9", 107.0, 325.0],
+  ["M9", 107.0, 375.0],
+  ["M9", 107.0, 425.0],
+  ["M9", 107.0, 475.0],
+  ["M9", 107.0, 525.0],
+  ["M9", 107.0, 575.0],
+  ["M9", 107.0, 625.0],
+  ["M9", 107.0, 675.0],
+  ["M9", 107.0, 725.0],
+  ["M9", 107.0, 775.0],
+  ["M9", 107.0, 825.0],
+  ["M9", 107.0, 875.0],
+  ["M9", 157.0, 25.0],
+  ["M9", 157.0, 75.0],
+  ["M9", 157.0, 125.0],
+  ["M9", 157.0, 175.0],
+  ["M9", 157.0, 225.0],
+  ["M9", 157.0, 275.0],
+  ["M9", 157.0, 325.0],
+  ["M9", 157.0, 375.0],
+  ["M9", 157.0, 425.0],
+  ["M9", 157.0, 475.0],
+  ["M9", 157.0, 525.0],
+  ["M9", 157.0, 575.0],
+  ["M9", 157.0, 625.0],
+  ["M9", 157.0, 675.0],
+  ["M9", 157.0, 725.0],
+  ["M9", 157.0, 775.0],
+  ["M9", 157.0, 825.0],
+  ["M9", 157.0, 875.0],
+]
+sources.VSS = [
+  ["M9", 30.0, 25.0],
+  ["M9", 30.0, 75.0],
+  ["M9", 30.0, 125.0],
+  ["M9", 30.0, 175.0],
+  ["M9", 30.0, 225.0],
+  ["M9", 30.0, 275.0],
+  ["M9", 30.0, 325.0],
+  ["M9", 30.0, 375.0],
+  ["M9", 30.0, 425.0],
+  ["M9", 30.0, 475.0],
+  ["M9", 30.0, 525.0],
+  ["M9", 30.0, 575.0],
+  ["M9", 30.0, 625.0],
+  ["M9", 30.0, 675.0],
+  ["M9", 30.0, 725.0],
+  ["M9", 30.0, 775.0],
+  ["M9", 30.0, 825.0],
+  ["M9", 30.0, 875.0],
+  ["M9", 80.0, 25.0],
+  ["M9", 80.0, 75.0],
+  ["M9", 80.0, 125.0],
+  ["M9", 80.0, 175.0],
+  ["M9", 80.0, 225.0],
+  ["M9", 80.0, 275.0],
+  ["M9", 80.0, 325.0],
+  ["M9", 80.0, 375.0],
+  ["M9", 80.0, 425.0],
+  ["M9", 80.0, 475.0],
+  ["M9", 80.0, 525.0],
+  ["M9", 80.0, 575.0],
+  ["M9", 80.0, 625.0],
+  ["M9", 80.0, 675.0],
+  ["M9", 80.0, 725.0],
+  ["M9", 80.0, 775.0],
+  ["M9", 80.0, 825.0],
+  ["M9", 80.0, 875.0],
+  ["M9", 130.0, 25.0],
+  ["M9", 130.0, 75.0],
+  ["M9", 130.0, 125.0],
+  ["M9", 130.0, 175.0],
+  ["M9", 130.0, 225.0],
+  ["M9", 130.0, 275.0],
+  ["M9", 130.0, 325.0],
+  ["M9", 130.0, 375.0],
+  ["M9", 130.0, 425.0],
+  ["M9", 130.0, 475.0],
+  ["M9", 130.0, 525.0],
+  ["M9", 130.0, 575.0],
+  ["M9", 130.0, 625.0],
+  ["M9", 130.0, 675.0],
+  ["M9", 130.0, 725.0],
+  ["M9", 130.0, 775.0],
+  ["M9", 130.0, 825.0],
+  ["M9", 130.0, 875.0],
+  ["M9", 180.0, 25.0],
+  ["M9", 180.0, 75.0],
+  ["M9", 180.0, 125.0],
+  ["M9", 180.0, 175.0],
+  ["M9", 180.0, 225.0],
+  ["M9", 180.0, 275.0],
+  ["M9", 180.0, 325.0],
+  ["M9", 180.0, 375.0],
+  ["M9", 180.0, 425.0],
+  ["M9", 180.0, 475.0],
+  ["M9", 180.0, 525.0],
+  ["M9", 180.0, 575.0],
+  ["M9", 180.0, 625.0],
+  ["M9", 180.0, 675.0],
+  ["M9", 180.0, 725.0],
+  ["M9", 180.0, 775.0],
+  ["M9", 180.0, 825.0],
+  ["M9", 180.0, 875.0],
+]
+
 [[macro]]
 name = "fakeram_256x128"
 
