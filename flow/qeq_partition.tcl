@@ -7,10 +7,7 @@ set synth_blackboxes {}
 set block_lefs {}
 set block_gds {}
 array set block_libs {ss {} tt {} ff {}}
-# ABC's delay target leaves room for the wires, clock uncertainty and
-# derates that placement adds. At 900 ps it mapped the partial-sum adders
-# as chains of 4-bit blocks that missed by 50 ps after the clock tree.
-set abc_delay_ps 700
+set abc_delay_ps 900
 set abc_load_ff 3.898
 
 # Constraints by mode, with func driving placement and repair

@@ -1,7 +1,8 @@
 // Partial sums of one lane's 32 rows, both systems, accumulated in place. The row
 // of the next term is known a cycle ahead, so its value is selected into a register
-// then, and the add only has that register and the term in front of it. When the
-// next term is for the row being written in this cycle, the new sum is forwarded.
+// then, and the add only has that register and the term in front of it. The new sum
+// is registered and written into its row a cycle later, so the add does not drive
+// all 32 rows. A row still being added or written is forwarded into the selection.
 module qeq_partial_sum_bank (
   input  logic        clk,
   input  logic        reset_n,
@@ -23,6 +24,10 @@ module qeq_partial_sum_bank (
   logic [32:0] total_s;
   logic [32:0] total_t;
   logic [63:0] next_sum;
+  logic        writing;
+  logic [4:0]  written_row;
+  logic [31:0] written_select;
+  logic [63:0] written_sum;
 
   // Row and operation, one cycle ahead of the add
   always_ff @(posedge clk) begin
@@ -37,12 +42,14 @@ module qeq_partial_sum_bank (
     current_row <= next_row;
   end
 
-  // Selected row, with the sum of this cycle forwarded
+  // Selected row, with the sums being added and written forwarded
   always_ff @(posedge clk) begin
     if (clearing) begin
       selected <= '0;
     end else if (accumulate && (next_row == current_row)) begin
       selected <= next_sum;
+    end else if (writing && (next_row == written_row)) begin
+      selected <= written_sum;
     end else begin
       selected <= sums[next_row];
     end
@@ -65,6 +72,19 @@ module qeq_partial_sum_bank (
     end
   end
 
+  // Write stage
+  // A clear in the cycle of the write wins, as it came later.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      writing <= 1'b0;
+    end else begin
+      writing <= accumulate & ~clearing;
+    end
+    written_row <= current_row;
+    written_select <= row_select;
+    written_sum <= next_sum;
+  end
+
   // Rows, each behind its own clock gate
   for (genvar row = 0; row < 32; row++) begin : g_row
     logic        row_clk;
@@ -72,13 +92,13 @@ module qeq_partial_sum_bank (
 
     qeq_clock_gate u_gate (
       .clk       (clk),
-      .enable    (clearing | (accumulate & row_select[row])),
+      .enable    (clearing | (writing & written_select[row])),
       .scan_en   (scan_en),
       .gated_clk (row_clk)
     );
 
     always_ff @(posedge row_clk) begin
-      sum <= clearing ? 64'd0 : next_sum;
+      sum <= clearing ? 64'd0 : written_sum;
     end
 
     assign sums[row] = sum;
