@@ -145,6 +145,14 @@ early: partition-place top-place
 	signoff run signoff/$(TOP).toml -j $(NUM_CORES) --early $(BUILD)/$(TOP)/3_place.odb \
 	  --out $(BUILD)/signoff_early/$(TOP)
 
+# Sign-off of both levels, the partition first, then the project's own checks
+.PHONY: signoff
+signoff: partition-final partition-abstract top-final
+	signoff run signoff/$(PARTITION).toml -j $(NUM_CORES) --out $(BUILD)/signoff/$(PARTITION) \
+	  > $(BUILD)/signoff_$(PARTITION).txt; tail -3 $(BUILD)/signoff_$(PARTITION).txt
+	signoff run signoff/$(TOP).toml -j $(NUM_CORES) --out $(BUILD)/signoff/$(TOP) \
+	  > $(BUILD)/signoff_$(TOP).txt; tail -3 $(BUILD)/signoff_$(TOP).txt
+
 # Checks run on every landing
 .PHONY: ci
 ci:

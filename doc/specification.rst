@@ -562,6 +562,16 @@ arrival: west and east 450 ps, south 550 ps and north 600 ps. North ports are
 registered at the pins with no logic between, since 600 ps leaves only about
 440 ps inside after uncertainty and derate.
 
+Each level's clock tree is built by the tree builder from LVT buffers
+(BUFx4 to BUFx12), with the wires estimated on M5. The SRAM clock pins are
+taken off the clock net before the tree is built, because the builder would
+otherwise give them a macro tree of their own with an unrelated arrival.
+Once the register tree stands, each SRAM clock pin is hung on the tree net,
+among the branches of its twelve nearest ungated leaf buffers, whose arrival
+at SS is closest to 40 ps before the registers' mean arrival. At the top
+the four partition clock pins hang on the root net, since a partition's own
+registers sit a whole tree (about 360 ps at SS) below its pin.
+
 Floorplan
 ---------
 
@@ -591,7 +601,9 @@ near the ``pr_``, ``sc_`` and ``pt_`` pins.
 The top routes on M1 to M7 in the caps and channels and only on M7 (vertical)
 over the partitions, so every north-south bus runs on M7 over the
 partitions and is registered in each channel. M8 and M9 carry only power.
-The channels are 10 um wide, within the 12 um allowed.
+The channels are 44 rows (11.88 um) wide, within the 12 um allowed. Every
+net that crosses a partition is buffered in a channel or a cap, and at 38
+rows channel c12 could not hold those buffers beside its own registers.
 
 Power
 -----
@@ -599,7 +611,9 @@ Power
 The partition grid has M1 rails, M5 vertical and M6 horizontal straps, with
 M5 crossing the SRAMs' M4 supply pins, and its supply pins on M6. The top
 adds M7 straps over the partitions to pick up their M6 pins, and M8
-horizontal and M9 vertical straps. The chip's supply is modelled as feed
+horizontal and M9 vertical straps. Over the top's three SRAMs, M5 straps
+cross the supply pins and M6 straps join them to M7, since M5 and M7 both
+run north and south. The chip's supply is modelled as feed
 points on the M9 straps at a 50 um pitch. The 3% static drop allowed per rail
 is shared out as 2% for the top and 1% for the partition, since the drops of
 the two levels add. For the drop analysis the SRAMs are taken at 3.0 mW per

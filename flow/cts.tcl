@@ -31,7 +31,11 @@ foreach inst [$block getInsts] {
 }
 
 # Register tree
-clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -sink_clustering_enable
+# Levels are balanced across the clock gates. Without that the gated row
+# registers of the partial-sum banks were clocked about 65 ps before the
+# ungated ones, which cost thousands of hold buffers on the scan paths.
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -sink_clustering_enable \
+  -balance_levels
 set_propagated_clock [all_clocks]
 
 # SRAM taps

@@ -28,7 +28,10 @@ lassign [apply {{} {
   list $die_width $die_height
 }}] partition_width partition_height
 set south_cap_height 90.18
-set channel_height 10.26
+# Channels are 44 rows, just under the 12 um allowed. At 38 rows the repair
+# buffers of the nets that cross a partition and the scan_en tree no
+# longer fitted into channel c12.
+set channel_height 11.88
 set north_cap_height 46.44
 set core_margin_y 1.08
 set die_width $partition_width
@@ -119,7 +122,7 @@ set clock_root_buffer BUFx12_ASAP7_75t_L
 set sram_clock_lead_ps 40
 set sram_tap_candidates 12
 set hold_margin_ps 10
-set hold_buffer_percent 20
+set hold_buffer_percent 40
 
 # Routing
 set route_adjustment 0.25

@@ -23,10 +23,19 @@ set partitions [lsort $partitions]
 puts "FLAT partitions $partitions"
 
 # Parasitics, the partition's file once for each instance
+# Extraction of a flat layout whose names hold a slash writes another
+# divider into the SPEF, so the reader takes the file's own for each read.
+proc read_parasitics {path args} {
+  set divider [lindex [exec grep -m1 {^\*DIVIDER} $path] 1]
+  sta::set_path_divider $divider
+  read_spef {*}$args $path
+  sta::set_path_divider /
+}
+
 if {$::env(FLAT_TOP_SPEF) ne ""} {
-  read_spef $::env(FLAT_TOP_SPEF)
+  read_parasitics $::env(FLAT_TOP_SPEF)
   foreach instance $partitions {
-    read_spef -path $instance $::env(FLAT_PARTITION_SPEF)
+    read_parasitics $::env(FLAT_PARTITION_SPEF) -path $instance
   }
 }
 

@@ -93,7 +93,7 @@ set clock_root_buffer BUFx12_ASAP7_75t_L
 set sram_clock_lead_ps 40
 set sram_tap_candidates 12
 set hold_margin_ps 10
-set hold_buffer_percent 20
+set hold_buffer_percent 40
 
 # Routing
 set route_adjustment 0.25

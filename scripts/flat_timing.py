@@ -68,12 +68,13 @@ def fail(message):
     sys.exit(1)
 
 
-def run(command, log, timeout, environment=None):
+def launch(command, log, environment=None):
+    """Starts a command with its output in a log."""
     with open(log, "w") as handle:
         return subprocess.Popen(command, stdout=handle, stderr=subprocess.STDOUT, cwd=ROOT, env=environment)
 
 
-def estimate_inputs(level, odb, build, timeout):
+def estimate_inputs(level, odb, build):
     """Writes a database's netlist and placement-estimated SPEF with OpenROAD."""
     netlist = build / f"{level}.v"
     spef = build / f"{level}.spef"
@@ -86,7 +87,7 @@ def estimate_inputs(level, odb, build, timeout):
         f"estimate_parasitics -placement -spef_file {spef}\n"
         f"write_verilog {netlist}\n")
     log = build / f"{level}_estimate.log"
-    process = run(["openroad", "-no_init", "-no_splash", "-exit", "-threads", "2", str(script)], log, timeout)
+    process = launch(["openroad", "-no_init", "-no_splash", "-exit", "-threads", "2", str(script)], log)
     return process, log, netlist, spef
 
 
@@ -133,8 +134,10 @@ def main():
     parser = argparse.ArgumentParser(description=DESCRIPTION, epilog=EPILOG,
                                      formatter_class=argparse.RawDescriptionHelpFormatter)
     signoff = ROOT / "build/signoff"
-    parser.add_argument("--top-netlist", type=Path, default=signoff / TOP / "layout/final.v")
-    parser.add_argument("--partition-netlist", type=Path, default=signoff / PARTITION / "layout/final.v")
+    parser.add_argument("--top-netlist", type=Path, default=signoff / TOP / "layout/final.v",
+                        help="top netlist (default build/signoff/damselfly_qeq/layout/final.v)")
+    parser.add_argument("--partition-netlist", type=Path, default=signoff / PARTITION / "layout/final.v",
+                        help="partition netlist (default build/signoff/qeq_partition/layout/final.v)")
     parser.add_argument("--top-spef", default=str(signoff / TOP / "parasitics/{corner}.spef"),
                         help="top SPEF, {corner} standing for SS or FF")
     parser.add_argument("--partition-spef", default=str(signoff / PARTITION / "parasitics/{corner}.spef"),
@@ -169,7 +172,7 @@ def main():
         for level, odb in ((TOP, arguments.top_odb), (PARTITION, arguments.partition_odb)):
             if not odb.is_file():
                 fail(f"missing database {odb}")
-            jobs.append((level, *estimate_inputs(level, odb.resolve(), build, arguments.timeout)))
+            jobs.append((level, *estimate_inputs(level, odb.resolve(), build)))
         for level, process, log, netlist, spef in jobs:
             try:
                 status = process.wait(arguments.timeout)
@@ -211,8 +214,8 @@ def main():
         }
         environment = {**os.environ, **environment}
         log = folder / "sta.log"
-        sessions[corner] = (run(["sta", "-no_init", "-no_splash", "-threads", "2", "-exit", str(body)], log,
-                                arguments.timeout, environment), log)
+        sessions[corner] = (launch(["sta", "-no_init", "-no_splash", "-threads", "2", "-exit", str(body)], log,
+                                   environment), log)
     logs = {}
     for corner, (process, log) in sessions.items():
         try:
@@ -298,12 +301,11 @@ def main():
                     overs = sum(row[3] for row in rows)
                     good = rows[0][0] >= 0 and overs == 0
                     failures += not good
-                    if check == "max":
-                        tops = max(row[1] for row in rows)
-                        parts = max(row[2] for row in rows)
-                    else:
-                        tops = min(row[1] for row in rows)
-                        parts = min(row[2] for row in rows)
+                    # The top's part of a path to or from a port holds the port's budget, so it stays out
+                    budgeted = [row for row in rows if "/" in row[5] and "/" in row[6]] or rows
+                    pick = max if check == "max" else min
+                    tops = pick(row[1] for row in budgeted)
+                    parts = pick(row[2] for row in rows)
                     print(f"{corner:6} {'setup' if check == 'max' else 'hold':5} {instance:13} "
                           f"{edge.replace('_', ' '):9} {len(rows):5} {rows[0][0]:8.1f} {tops:9.1f} "
                           f"{parts:9.1f} {overs:4}  {'pass' if good else 'FAIL'}")
