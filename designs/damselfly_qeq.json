@@ -9,7 +9,7 @@
     "rtl/qeq_multiplier.sv",
     "rtl/qeq_reset_sync.sv",
     "rtl/qeq_register_fifo.sv",
-    "rtl/qeq_partial_adder.sv",
+    "rtl/qeq_partial_stage.sv",
     "rtl/qeq_kernel_unit.sv",
     "rtl/qeq_matrix_lane.sv",
     "rtl/qeq_partial_sum_bank.sv",

@@ -32,7 +32,7 @@
     "files": [
       "rtl/qeq_reset_sync.sv",
       "rtl/qeq_register_fifo.sv",
-      "rtl/qeq_partial_adder.sv",
+      "rtl/qeq_partial_stage.sv",
       "rtl/qeq_ingress_fifo.sv",
       "rtl/qeq_dealer.sv",
       "rtl/qeq_sequencer.sv",

@@ -1,7 +1,9 @@
 // Damselfly-QEq top level: caps, channel stages and the four partitions.
 // The north cap deals records, sequences the solver and reduces the partials;
 // the south cap merges the direction bus and serves the link, history and
-// charge ports. Every bus between the caps is registered in each channel.
+// charge ports. Every bus between the caps is registered in each channel,
+// except partition 3's partial sums, which leave it from a register at its
+// pins and are first registered in c12.
 module damselfly_qeq
   import qeq_pkg::*;
 (
@@ -86,12 +88,12 @@ module damselfly_qeq
   // Partial sums
   logic [3:0]            pt_valid;
   logic [3:0][255:0]     pt_data;
-  logic                  sum_c23_valid;
-  logic [255:0]          sum_c23_data;
-  logic                  sum_c12_valid;
-  logic [255:0]          sum_c12_data;
-  logic                  sum_c01_valid;
-  logic [255:0]          sum_c01_data;
+  logic                  beats_c23_valid;
+  logic [255:0]          beats_c23_data;
+  logic                  beats_c12_valid;
+  logic [511:0]          beats_c12_data;
+  logic                  beats_c01_valid;
+  logic [767:0]          beats_c01_data;
 
   // Control between the caps
   logic [SOUTH_CONTROL_W-1:0] south_control [4];
@@ -278,8 +280,8 @@ module damselfly_qeq
     .rst_n            (reset_north_n),
     .pt_valid         (pt_valid[0]),
     .pt_data          (pt_data[0]),
-    .lower_valid      (sum_c01_valid),
-    .lower_data       (sum_c01_data),
+    .lower_valid      (beats_c01_valid),
+    .lower_data       (beats_c01_data),
     .forward          (forward),
     .sum_valid        (cap_sum_valid),
     .seal_sum         (cap_seal_sum),
@@ -298,7 +300,7 @@ module damselfly_qeq
   // Channels
   qeq_channel_stage #(
     .NORTH_PARTITIONS (1),
-    .ADD_LOWER        (1'b1),
+    .LOWER_BEATS      (2),
     .SOUTH_CONTROL_W  (SOUTH_CONTROL_W),
     .NORTH_CONTROL_W  (NORTH_CONTROL_W)
   ) u_channel_c01 (
@@ -333,10 +335,10 @@ module damselfly_qeq
     .rv_ready_out      (rv_ready_c01),
     .pt_valid          (pt_valid[1]),
     .pt_data           (pt_data[1]),
-    .lower_valid       (sum_c12_valid),
-    .lower_data        (sum_c12_data),
-    .sum_valid         (sum_c01_valid),
-    .sum_data          (sum_c01_data),
+    .lower_valid       (beats_c12_valid),
+    .lower_data        (beats_c12_data),
+    .beats_valid       (beats_c01_valid),
+    .beats_data        (beats_c01_data),
     .south_control_in  (south_control[0]),
     .south_control_out (south_control[1]),
     .north_control_in  (north_control[1]),
@@ -345,7 +347,7 @@ module damselfly_qeq
 
   qeq_channel_stage #(
     .NORTH_PARTITIONS (2),
-    .ADD_LOWER        (1'b1),
+    .LOWER_BEATS      (1),
     .SOUTH_CONTROL_W  (SOUTH_CONTROL_W),
     .NORTH_CONTROL_W  (NORTH_CONTROL_W)
   ) u_channel_c12 (
@@ -380,10 +382,10 @@ module damselfly_qeq
     .rv_ready_out      (rv_ready_c12),
     .pt_valid          (pt_valid[2]),
     .pt_data           (pt_data[2]),
-    .lower_valid       (sum_c23_valid),
-    .lower_data        (sum_c23_data),
-    .sum_valid         (sum_c12_valid),
-    .sum_data          (sum_c12_data),
+    .lower_valid       (beats_c23_valid),
+    .lower_data        (beats_c23_data),
+    .beats_valid       (beats_c12_valid),
+    .beats_data        (beats_c12_data),
     .south_control_in  (south_control[1]),
     .south_control_out (south_control[2]),
     .north_control_in  (north_control[2]),
@@ -392,7 +394,7 @@ module damselfly_qeq
 
   qeq_channel_stage #(
     .NORTH_PARTITIONS (3),
-    .ADD_LOWER        (1'b0),
+    .LOWER_BEATS      (0),
     .SOUTH_CONTROL_W  (SOUTH_CONTROL_W),
     .NORTH_CONTROL_W  (NORTH_CONTROL_W)
   ) u_channel_c23 (
@@ -429,8 +431,8 @@ module damselfly_qeq
     .pt_data           (pt_data[3]),
     .lower_valid       (1'b0),
     .lower_data        ('0),
-    .sum_valid         (sum_c23_valid),
-    .sum_data          (sum_c23_data),
+    .beats_valid       (beats_c23_valid),
+    .beats_data        (beats_c23_data),
     .south_control_in  (south_control[2]),
     .south_control_out (south_control[3]),
     .north_control_in  (north_control[3]),

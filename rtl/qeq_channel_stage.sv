@@ -1,15 +1,18 @@
 // Registers in one channel between two partitions: buses passing through,
 // the reset pipeline, and the partial-sum stage for the partition below.
 // Every north-south bus crosses a partition on M7 in one cycle and is caught
-// here. The stage in c23 only registers its partition's beat; the stages in
-// c12 and c01 add it to the sum from the channel below.
+// here. The stages in c12 and c01 pass their own partition's beat north beside
+// the beats from below. Partition 3 drives its beat from a register at its
+// pins, so c23 passes it straight on and c12 lands it after one crossing.
 module qeq_channel_stage
   import qeq_pkg::*;
 #(
   parameter int NORTH_PARTITIONS = 1,
-  parameter bit ADD_LOWER = 1'b1,
+  parameter int LOWER_BEATS = 1,
   parameter int SOUTH_CONTROL_W = 1,
-  parameter int NORTH_CONTROL_W = 1
+  parameter int NORTH_CONTROL_W = 1,
+  localparam int LOWER_W = 256 * ((LOWER_BEATS > 0) ? LOWER_BEATS : 1),
+  localparam int BEATS_W = 256 * (LOWER_BEATS + 1)
 ) (
   input  logic clk,
 
@@ -50,14 +53,14 @@ module qeq_channel_stage
   output logic [NORTH_PARTITIONS-1:0]         rv_ready_out,
 
   // Partial sums, travelling north
-  input  logic         pt_valid,
-  input  logic [255:0] pt_data,
+  input  logic               pt_valid,
+  input  logic [255:0]       pt_data,
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic         lower_valid,
-  input  logic [255:0] lower_data,
+  input  logic               lower_valid,
+  input  logic [LOWER_W-1:0] lower_data,
   /* verilator lint_on UNUSEDSIGNAL */
-  output logic         sum_valid,
-  output logic [255:0] sum_data,
+  output logic               beats_valid,
+  output logic [BEATS_W-1:0] beats_data,
 
   // Control between the caps
   input  logic [SOUTH_CONTROL_W-1:0] south_control_in,
@@ -120,29 +123,22 @@ module qeq_channel_stage
   end
 
   // Partial sums
-  if (ADD_LOWER) begin : g_adder
-    qeq_partial_adder u_adder (
+  if (LOWER_BEATS > 0) begin : g_stage
+    qeq_partial_stage #(
+      .LOWER_BEATS (LOWER_BEATS)
+    ) u_stage (
       .clk         (clk),
       .rst_n       (reset_n_out),
       .pt_valid    (pt_valid),
       .pt_data     (pt_data),
       .lower_valid (lower_valid),
       .lower_data  (lower_data),
-      .sum_valid   (sum_valid),
-      .sum_data    (sum_data)
+      .beats_valid (beats_valid),
+      .beats_data  (beats_data)
     );
-  end else begin : g_register
-    always_ff @(posedge clk) begin
-      if (!reset_n_out)
-        sum_valid <= 1'b0;
-      else
-        sum_valid <= pt_valid;
-    end
-
-    always_ff @(posedge clk) begin
-      if (pt_valid)
-        sum_data <= pt_data;
-    end
+  end else begin : g_feed
+    assign beats_valid = pt_valid;
+    assign beats_data = pt_data;
   end
 
 endmodule

@@ -49,6 +49,8 @@ module qeq_dealer
   logic [3:0]   table_timer;
   logic [23:0]  record_count;
   logic         table_busy;
+  logic         enable_seen;
+  logic         table_seen;
   logic         deal_allowed;
   logic         closing;
 
@@ -62,8 +64,21 @@ module qeq_dealer
   assign pair_class = head_data[REC_R2_LSB-1:REC_CLASS_LSB];
   assign r2         = head_data[REC_R2_LSB+REC_R2_W-1:REC_R2_LSB];
 
+  // Configuration levels
+  // They come across partition 0 from channel c01 and are registered here
+  // first, so the dealing decision keeps all its gates in the north cap.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      enable_seen <= 1'b0;
+      table_seen  <= 1'b0;
+    end else begin
+      enable_seen <= enable;
+      table_seen  <= table_pending;
+    end
+  end
+
   // Kernel table interlock
-  assign table_busy = (table_state != TABLE_IDLE) | table_pending;
+  assign table_busy = (table_state != TABLE_IDLE) | table_seen;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -74,7 +89,7 @@ module qeq_dealer
       table_grant <= 1'b0;
       case (table_state)
         TABLE_IDLE: begin
-          if (table_pending) begin
+          if (table_seen) begin
             table_state <= TABLE_WAIT_DRAIN;
             table_timer <= 4'(TABLE_DRAIN - 1);
           end
@@ -99,7 +114,7 @@ module qeq_dealer
   end
 
   // Step control
-  assign deal_allowed = (deal_state == DEAL_ACTIVE) & enable & head_valid & ~table_busy;
+  assign deal_allowed = (deal_state == DEAL_ACTIVE) & enable_seen & head_valid & ~table_busy;
   assign closing = deal_allowed & (pair_class == CLASS_END_OF_STEP);
   assign head_take = deal_allowed;
   assign step_request = (deal_state == DEAL_REQUEST);
@@ -114,7 +129,7 @@ module qeq_dealer
       end_of_step <= closing;
       case (deal_state)
         DEAL_IDLE: begin
-          if (enable & head_valid)
+          if (enable_seen & head_valid)
             deal_state <= DEAL_REQUEST;
         end
         DEAL_REQUEST: begin

@@ -2,7 +2,8 @@
 // unknown payloads are consumed at once, halo payloads go to the halo queue and
 // configuration payloads to their own queue, so neither waits at the link head.
 // Outgoing flits are home words in packets of 16 and one status packet a step,
-// each spending a credit from the router.
+// each spending a credit from the router. The send decision reads only flops,
+// so the broadcast unit's home_take depends on no arithmetic here.
 module qeq_link_unit
   import qeq_pkg::*;
 #(
@@ -78,6 +79,9 @@ module qeq_link_unit
   logic [1:0]   credits_freed;
   logic [7:0]   out_credits;
   logic         out_credit_valid;
+  logic         credit_available;
+  logic         status_active;
+  logic [STATUS_W-1:0] status_held;
   logic         header_sent;
   logic [1:0]   status_stage;
   logic [15:0]  step;
@@ -211,16 +215,22 @@ module qeq_link_unit
     out_credit_valid <= link_out_credit & rst_n;
   end
 
-  assign send_status = (status_stage != '0) & (out_credits != '0);
-  assign send_home_header = ~send_status & home_valid & ~header_sent & (home_index[3:0] == '0) & (out_credits != '0);
-  assign home_ready = ~send_status & header_sent & (out_credits != '0);
+  assign status_active = (status_stage != '0);
+  assign send_status = status_active & credit_available;
+  assign send_home_header = ~send_status & home_valid & ~header_sent & (home_index[3:0] == '0) & credit_available;
+  assign home_ready = ~send_status & header_sent & credit_available;
   assign flit_out = send_status | send_home_header | home_take;
 
+  // credit_available always equals out_credits != 0. It is built from the
+  // old count rather than the new one, so the flit sent now passes one gate.
   always_ff @(posedge clk) begin
-    if (!rst_n)
-      out_credits <= '0;
-    else
-      out_credits <= out_credits + 8'(out_credit_valid) - 8'(flit_out);
+    if (!rst_n) begin
+      out_credits      <= '0;
+      credit_available <= 1'b0;
+    end else begin
+      out_credits      <= out_credits + 8'(out_credit_valid) - 8'(flit_out);
+      credit_available <= out_credit_valid | (out_credits > 8'd1) | ((out_credits == 8'd1) & ~flit_out);
+    end
   end
 
   // Home packets
@@ -234,6 +244,12 @@ module qeq_link_unit
   end
 
   // Status packet after the last charge beat
+  // The status comes across partition 3 from channel c23 and is held here
+  // first, so the output select keeps all its gates in the south cap.
+  always_ff @(posedge clk) begin
+    status_held <= status;
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       status_stage <= '0;
@@ -264,7 +280,7 @@ module qeq_link_unit
     if (send_status & (status_stage == 2'd2))
       link_out_data <= {FLIT_STATUS, 8'd1, 116'd0};
     else if (send_status)
-      link_out_data <= {64'd0, step, status[36:21], 8'd0, fill, 1'b0, status[20:0]};
+      link_out_data <= {64'd0, step, status_held[36:21], 8'd0, fill, 1'b0, status_held[20:0]};
     else if (send_home_header)
       link_out_data <= {FLIT_HALO, 8'(HOME_PACKET_WORDS), 1'b0, home_index, 108'd0};
     else if (home_take)

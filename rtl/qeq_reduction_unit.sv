@@ -1,4 +1,8 @@
-// North-cap end of the reduction: partition 0's add, the north link registers
+// North-cap end of the reduction: partition 0's stage, the sum of the four
+// beats and the north link registers. The four beats are compressed to a sum
+// and a carry vector and the low half of each 64-bit sum is added in one
+// cycle, and the high halves in the next, because a 64-bit carry chain does
+// not fit in one cycle.
 module qeq_reduction_unit (
   input  logic         clk,
   input  logic         rst_n,
@@ -7,7 +11,7 @@ module qeq_reduction_unit (
   input  logic         pt_valid,
   input  logic [255:0] pt_data,
   input  logic         lower_valid,
-  input  logic [255:0] lower_data,
+  input  logic [767:0] lower_data,
 
   // Sequencer side
   input  logic         forward,
@@ -23,35 +27,91 @@ module qeq_reduction_unit (
   input  logic [255:0] reduce_in_data
 );
 
-  logic         in_valid;
-  logic [255:0] sum_data;
-  logic reset_n_previous;
+  logic          beats_valid;
+  logic [1023:0] beats;
+  logic [255:0]  first_sum;
+  logic [255:0]  first_majority;
+  logic [255:0]  first_carry;
+  logic [255:0]  second_sum;
+  logic [255:0]  second_majority;
+  logic [255:0]  second_carry;
+  logic          low_valid;
+  logic [127:0]  low_sum;
+  logic [3:0]    low_carry;
+  logic [127:0]  high_sum;
+  logic [127:0]  high_carry;
+  logic [255:0]  sum;
+  logic          in_valid;
+  logic          reset_n_previous;
 
-  qeq_partial_adder u_adder (
+  qeq_partial_stage #(
+    .LOWER_BEATS (3)
+  ) u_stage (
     .clk         (clk),
     .rst_n       (rst_n),
     .pt_valid    (pt_valid),
     .pt_data     (pt_data),
     .lower_valid (lower_valid),
     .lower_data  (lower_data),
-    .sum_valid   (sum_valid),
-    .sum_data    (sum_data)
+    .beats_valid (beats_valid),
+    .beats_data  (beats)
   );
 
-  assign seal_sum = sum_data[63:0];
+  // Four beats to a sum and a carry vector, two full-adder levels, with each
+  // carry shifted up within its own 64-bit lane
+  assign first_sum = beats[255:0] ^ beats[511:256] ^ beats[767:512];
+  assign first_majority = (beats[255:0] & beats[511:256]) | (beats[255:0] & beats[767:512])
+                        | (beats[511:256] & beats[767:512]);
+  assign second_sum = first_sum ^ first_carry ^ beats[1023:768];
+  assign second_majority = (first_sum & first_carry) | (first_sum & beats[1023:768])
+                         | (first_carry & beats[1023:768]);
+
+  always_comb begin
+    for (int n = 0; n < 4; n++) begin
+      first_carry[64*n +: 64] = {first_majority[64*n +: 63], 1'b0};
+      second_carry[64*n +: 64] = {second_majority[64*n +: 63], 1'b0};
+    end
+  end
+
+  // Low halves
+  always_ff @(posedge clk) begin
+    if (beats_valid) begin
+      for (int n = 0; n < 4; n++) begin
+        {low_carry[n], low_sum[32*n +: 32]} <= {1'b0, second_sum[64*n +: 32]} + {1'b0, second_carry[64*n +: 32]};
+        high_sum[32*n +: 32] <= second_sum[64*n + 32 +: 32];
+        high_carry[32*n +: 32] <= second_carry[64*n + 32 +: 32];
+      end
+    end
+  end
+
+  // High halves
+  always_comb begin
+    for (int n = 0; n < 4; n++)
+      sum[64*n +: 64] = {high_sum[32*n +: 32] + high_carry[32*n +: 32] + 32'(low_carry[n]),
+                         low_sum[32*n +: 32]};
+  end
 
   // Output register at the pins
+  // It takes every sum, the seal response's too, so the sequencer reads the
+  // drop count from here instead of from the adders.
   always_ff @(posedge clk) begin
-    if (!rst_n)
+    if (!rst_n) begin
+      low_valid        <= 1'b0;
       reduce_out_valid <= 1'b0;
-    else
-      reduce_out_valid <= sum_valid & forward;
+      sum_valid        <= 1'b0;
+    end else begin
+      low_valid        <= beats_valid;
+      reduce_out_valid <= low_valid & forward;
+      sum_valid        <= low_valid;
+    end
   end
 
   always_ff @(posedge clk) begin
-    if (sum_valid & forward)
-      reduce_out_data <= sum_data;
+    if (low_valid)
+      reduce_out_data <= sum;
   end
+
+  assign seal_sum = reduce_out_data[63:0];
 
   // The input register takes the pins as they are, because the 600 ps budget
   // leaves no room for a gate in front of it. A beat captured in the last

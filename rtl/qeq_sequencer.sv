@@ -4,6 +4,7 @@
 // complete, and init and product also wait BUS_SETTLE cycles after the exchange.
 // The chip totals feed the dividers through one operand register, and the
 // quotients go straight into the scalar register, so the down leg stays short.
+// The mu operands take two more cycles, in which they are negated in place.
 module qeq_sequencer
   import qeq_pkg::*;
 #(
@@ -99,6 +100,16 @@ module qeq_sequencer
   logic         pending_s;
   logic         pending_t;
   logic         quotients_ready;
+  logic         quotient_wait;
+  logic         mu_low;
+  logic         mu_high;
+  logic         dividend_carry;
+  logic         divisor_carry;
+  logic         dividend_minimum;
+  logic         divisor_minimum;
+  logic         exchange_seen;
+  logic         history_seen;
+  logic         status_seen;
 
   logic [63:0]  total_0;
   logic [63:0]  total_1;
@@ -111,12 +122,6 @@ module qeq_sequencer
   logic [15:0]  iterations_next;
   logic [31:0]  quotient_s;
   logic [31:0]  quotient_t;
-
-  function automatic logic [63:0] negate_saturated(input logic [63:0] value);
-    if (value == {1'b1, 63'd0})
-      return {1'b0, {63{1'b1}}};
-    return -value;
-  endfunction
 
   // Totals and the convergence test
   assign total_taken = total_valid & outstanding;
@@ -131,9 +136,25 @@ module qeq_sequencer
   assign iterations_next = (state == SEQ_UPDATE) ? iterations + 1'b1 : iterations;
 
   // Both dividers start in the same cycle, so their quotients arrive together
-  assign quotients_ready = (~pending_s | divide_s_done) & (~pending_t | divide_t_done) & ~divide_s_start & ~divide_t_start;
+  assign quotients_ready = (~pending_s | divide_s_done) & (~pending_t | divide_t_done)
+                         & ~divide_s_start & ~divide_t_start & ~mu_low & ~mu_high;
   assign quotient_s = pending_s ? divide_s_quotient : 32'd0;
   assign quotient_t = pending_t ? divide_t_quotient : 32'd0;
+
+  // South-cap events
+  // They come across partition 0 from channel c01 and are registered here
+  // first, so the phase logic keeps all its gates in the north cap.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      exchange_seen <= 1'b0;
+      history_seen  <= 1'b0;
+      status_seen   <= 1'b0;
+    end else begin
+      exchange_seen <= exchange_done;
+      history_seen  <= history_done;
+      status_seen   <= status_sent;
+    end
+  end
 
   // Phase control
   always_ff @(posedge clk) begin
@@ -185,7 +206,7 @@ module qeq_sequencer
           end
         end
         SEQ_START: begin
-          if (exchange_done) begin
+          if (exchange_seen) begin
             timer <= 4'(BUS_SETTLE);
             state <= SEQ_SETTLE_INIT;
           end
@@ -217,7 +238,7 @@ module qeq_sequencer
           end
         end
         SEQ_DIRECTION: begin
-          if (exchange_done) begin
+          if (exchange_seen) begin
             timer <= 4'(BUS_SETTLE);
             state <= SEQ_SETTLE_PRODUCT;
           end
@@ -252,14 +273,14 @@ module qeq_sequencer
           end
         end
         SEQ_HISTORY: begin
-          if (history_done) begin
+          if (history_seen) begin
             sc_valid   <= 1'b1;
             sc_command <= CMD_CHARGE;
             state      <= SEQ_CHARGE;
           end
         end
         SEQ_CHARGE: begin
-          if (status_sent) begin
+          if (status_seen) begin
             step_finished <= 1'b1;
             state         <= SEQ_IDLE;
           end
@@ -274,9 +295,18 @@ module qeq_sequencer
   // Scalar operand: beta with direction, alpha with update, mu in both halves
   // with charge, zero with the other commands
   always_ff @(posedge clk) begin
-    if (quotients_ready & ((state == SEQ_NEXT) | (state == SEQ_ALPHA)))
+    if (!rst_n)
+      quotient_wait <= 1'b0;
+    else if (total_taken & ((state == SEQ_INIT) | (state == SEQ_UPDATE) | (state == SEQ_PRODUCT)))
+      quotient_wait <= 1'b1;
+    else if (quotients_ready)
+      quotient_wait <= 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (quotient_wait & quotients_ready)
       sc_data <= {quotient_t, quotient_s};
-    else if ((state == SEQ_HISTORY) & history_done)
+    else if ((state == SEQ_HISTORY) & history_seen)
       sc_data <= {mu, mu};
     else if (((state == SEQ_IDLE) & step_request) | (state == SEQ_MU))
       sc_data <= '0;
@@ -289,11 +319,22 @@ module qeq_sequencer
       mu <= divide_s_quotient;
   end
 
-  // Build settings
+  // Build settings, sampled while build is on the scalar bus
   always_ff @(posedge clk) begin
-    if ((state == SEQ_IDLE) & step_request) begin
+    if (build_issued) begin
       step_tolerance <= tolerance;
       step_limit     <= iteration_limit;
+    end
+  end
+
+  // Negation steps for mu
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      mu_low  <= 1'b0;
+      mu_high <= 1'b0;
+    end else begin
+      mu_low  <= total_taken & (state == SEQ_SUM);
+      mu_high <= mu_low;
     end
   end
 
@@ -313,7 +354,7 @@ module qeq_sequencer
       divide_s_start <= 1'b0;
       divide_t_start <= 1'b0;
     end else begin
-      divide_s_start <= 1'b0;
+      divide_s_start <= mu_high;
       divide_t_start <= 1'b0;
       if (total_taken) begin
         case (state)
@@ -324,9 +365,6 @@ module qeq_sequencer
           SEQ_UPDATE: begin
             divide_s_start <= ~done_s_next;
             divide_t_start <= ~done_t_next;
-          end
-          SEQ_SUM: begin
-            divide_s_start <= 1'b1;
           end
           default: ;
         endcase
@@ -350,11 +388,34 @@ module qeq_sequencer
           divide_t_divisor  <= rz_old_t;
         end
         SEQ_SUM: begin
-          divide_s_dividend <= negate_saturated(total_0);
-          divide_s_divisor  <= negate_saturated(total_1);
+          divide_s_dividend <= total_0;
+          divide_s_divisor  <= total_1;
         end
         default: ;
       endcase
+    end else if (mu_low) begin
+      divide_s_dividend[31:0] <= ~divide_s_dividend[31:0] + 32'd1;
+      divide_s_divisor[31:0]  <= ~divide_s_divisor[31:0] + 32'd1;
+    end else if (mu_high) begin
+      if (dividend_minimum)
+        divide_s_dividend <= {1'b0, {63{1'b1}}};
+      else
+        divide_s_dividend[63:32] <= ~divide_s_dividend[63:32] + 32'(dividend_carry);
+      if (divisor_minimum)
+        divide_s_divisor <= {1'b0, {63{1'b1}}};
+      else
+        divide_s_divisor[63:32] <= ~divide_s_divisor[63:32] + 32'(divisor_carry);
+    end
+  end
+
+  // Saturating negation for mu, -v = ~v + 1 a half at a time, because a
+  // 64-bit carry chain in one cycle maps to a chain of 24 gates
+  always_ff @(posedge clk) begin
+    if (mu_low) begin
+      dividend_carry   <= (divide_s_dividend[31:0] == '0);
+      divisor_carry    <= (divide_s_divisor[31:0] == '0);
+      dividend_minimum <= (divide_s_dividend == {1'b1, 63'd0});
+      divisor_minimum  <= (divide_s_divisor == {1'b1, 63'd0});
     end
   end
 

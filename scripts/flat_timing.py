@@ -33,12 +33,11 @@ a partition the boundary is the arrival at the first pin inside it, and for an
 output the arrival at the partition's driving pin. For setup the top's part
 must fit the outside budget of the partition's port (600 ps, from
 signoff/qeq_partition.toml) and the partition's part the period less that
-budget (511 ps). For hold the driving level must not change the pin before
-the mean clock arrival (the budget's minimum of 0), and the receiving level
-keeps the rest of the hold slack. Only the partition's side is held to that
-minimum, because the top times the partition by its abstract, whose arcs
-carry the partition's real clock-to-output, and the flat hold slack covers
-the rest.
+budget (511 ps). For hold the partition must not change an output before the
+mean clock arrival, and must hold an input that changes at that arrival (the
+budget's minimum of 0). The top's side is judged by the flat hold slack
+alone, because the top times the partition by its abstract, whose arcs carry
+the partition's real clock-to-output.
 
 A path between a partition and a port of the top (the end of each scan
 chain, from partition 0's scan_out) has the port's own budget in the top's
@@ -56,7 +55,8 @@ Each of these three marks the results as an estimate.
 
 Exit status 1 on any negative flat slack, a crossing path over its budget, a
 loaded net without parasitics, a missing or unread file, or a session that
-fails or times out. The last line is PASS or FAIL.
+fails or times out. The last line is FAIL, PASS, or PASS (estimate) for a
+run that rests on one of the estimates above.
 
 To see the check fail, point --partition-spef at a file that does not exist.
 """
