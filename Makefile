@@ -146,12 +146,31 @@ early: partition-place top-place
 	  --out $(BUILD)/signoff_early/$(TOP)
 
 # Sign-off of both levels, the partition first, then the project's own checks
+# Every check runs whatever the others give, and the last line fails if any
+# of them did. Only SIGNOFF PASS counts as passed. The flat timing reads
+# the sign-off's netlists and parasitics.
+REPORTS := $(BUILD)/signoff_reports
+check = $(1) > $(REPORTS)/$(2).txt 2>&1; echo $$? > $(REPORTS)/$(2).status; tail -2 $(REPORTS)/$(2).txt
+signoff_check = signoff run signoff/$(1).toml -j $(NUM_CORES) --out $(BUILD)/signoff/$(1) > $(REPORTS)/signoff_$(1).txt 2>&1; \
+  grep -q '^SIGNOFF PASS' $(REPORTS)/signoff_$(1).txt; echo $$? > $(REPORTS)/signoff_$(1).status; tail -2 $(REPORTS)/signoff_$(1).txt
 .PHONY: signoff
 signoff: partition-final partition-abstract top-final
-	signoff run signoff/$(PARTITION).toml -j $(NUM_CORES) --out $(BUILD)/signoff/$(PARTITION) \
-	  > $(BUILD)/signoff_$(PARTITION).txt; tail -3 $(BUILD)/signoff_$(PARTITION).txt
-	signoff run signoff/$(TOP).toml -j $(NUM_CORES) --out $(BUILD)/signoff/$(TOP) \
-	  > $(BUILD)/signoff_$(TOP).txt; tail -3 $(BUILD)/signoff_$(TOP).txt
+	@rm -rf $(REPORTS) && mkdir -p $(REPORTS)
+	$(call signoff_check,$(PARTITION))
+	$(call signoff_check,$(TOP))
+	$(call check,python3 scripts/scan_shift.py $(PARTITION),scan_shift_$(PARTITION))
+	$(call check,python3 scripts/scan_shift.py $(TOP),scan_shift_$(TOP))
+	$(call check,python3 scripts/four_state_reset.py --netlist $(BUILD)/$(PARTITION)/6_final.v \
+	  --build $(BUILD)/own_checks/four_state_partition,four_state_$(PARTITION))
+	$(call check,python3 scripts/four_state_reset.py --netlist $(BUILD)/$(TOP)/6_final.v \
+	  --netlist $(BUILD)/$(PARTITION)/6_final.v --build $(BUILD)/own_checks/four_state_top,four_state_$(TOP))
+	$(call check,python3 scripts/targets.py $(PARTITION) --odb $(BUILD)/$(PARTITION)/6_final.odb,targets_$(PARTITION))
+	$(call check,python3 scripts/targets.py $(TOP) --odb $(BUILD)/$(TOP)/6_final.odb,targets_$(TOP))
+	$(call check,python3 scripts/flat_timing.py,flat_timing)
+	$(call check,python3 scripts/latency_legs.py,latency_legs)
+	@cd $(REPORTS) && failed=0 && for status in *.status; do \
+	  printf '%-28s %s\n' $${status%.status} $$(test "$$(cat $$status)" = 0 && echo pass || echo FAIL); \
+	  test "$$(cat $$status)" = 0 || failed=1; done; exit $$failed
 
 # Checks run on every landing
 .PHONY: ci

@@ -201,8 +201,8 @@ Top units
        status
    * - reduction unit
      - ``qeq_reduction_unit``, ``qeq_channel_stage``
-     - adds the partials in the channel stages and the north cap, drives
-       the north link, takes the chip totals
+     - gathers the partials through the channel stages, adds them in the
+       north cap, drives the north link, takes the chip totals
    * - dividers
      - ``qeq_divider``
      - two, for systems s and t, radix-4 SRT with a carry-save remainder and
@@ -257,12 +257,17 @@ The history unit forms one x0 word every five to six cycles, since a fill
 count of 2 needs two reads a word, so the start phase takes about 700 cycles
 of each step.
 
-The reduction unit adds the partials on their way north. The stage in
-channel c23 registers partition 3's beat. The stages in c12 and c01 and the
-north cap each hold their own partition's beat until the beat from below
-arrives, add the two, and register the sum. An output register drives
-``reduce_out_data``. The up leg from the last partial at a ``pt_`` port to
-the north port is therefore five cycles at most, against the limit of six.
+The reduction unit gathers the partials on their way north and adds them
+in the north cap, because a cycle that crosses a partition on M7 has no room
+left for a 64-bit carry chain. Partition 3 drives its beat from a register
+at its pins, so channel c23 passes it straight on and c12 lands it after one
+crossing. The stages in c12 and c01 register their own partition's beat and
+pass it north beside the beats landed from below, with no logic between the
+landing registers. In the north cap the four beats are landed, compressed
+to a sum and a carry vector, and added as two 32-bit halves over two
+cycles, low half first. An output register drives ``reduce_out_data``. The
+up leg from the last partial at a ``pt_`` port to the north port is five
+cycles at most, against the limit of six.
 
 Each divider captures its operands in the start cycle, normalizes the
 divisor and shifts the dividend with it in the next, runs eight cycles of two
@@ -276,7 +281,15 @@ The down leg from ``reduce_in_data`` to α or β in use in partition 3 is an
 input register, the operand select, 12 divider cycles, the scalar register,
 one register in each channel, the partition's input register and its first
 use: 20 cycles against the limit of 24. The convergence test runs beside the
-divider.
+divider. After the finish totals, μ's operands are negated and saturated
+over two cycles, 32 bits at a time, so μ reaches partition 3 after 22
+cycles.
+
+Events from the south cap (exchange complete, history written, status
+sent) and the configuration registers are registered on arrival in the
+north cap, and the dealer sees ``enable`` and a pending table word one cycle
+after the link unit. The grant round trip of a table word is then nine
+cycles, within ``TABLE_SETTLE``.
 
 Partition units
 ---------------
@@ -640,21 +653,21 @@ swap).
      - largest parts
    * - partition
      - 25,000
-     - 48,600
-     - 9,800
-     - 6,980
+     - 49,800
+     - 10,000
+     - 7,100
      - update unit with two 32 × 32 multipliers, two lanes with their
        partial-sum banks, kernel unit
    * - top
      - 15,000
-     - 55,200 (50,400 without buffers)
-     - 10,300
-     - 7,220
+     - 55,400 (50,700 without buffers)
+     - 11,200
+     - 7,300
      - two dividers (about 7,000 cells each), broadcast FIFOs, link queues,
-       channel stages with their partial adders
+       partial-sum stages in the channels, the north cap's adder
    * - total
      - 115,000
-     - 250,000
+     - 254,600
      -
      -
      -

@@ -31,18 +31,17 @@ foreach inst [$block getInsts] {
 }
 
 # Register tree
-# Levels are balanced across the clock gates. Without that the gated row
-# registers of the partial-sum banks were clocked about 65 ps before the
-# ungated ones, which cost thousands of hold buffers on the scan paths.
-clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -sink_clustering_enable \
-  -balance_levels
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -sink_clustering_enable
 set_propagated_clock [all_clocks]
 
 # SRAM taps
-# Each SRAM clock pin joins the tree net, at or above the leaf nearest to
-# it, whose arrival is closest to the registers' mean arrival less the
-# specified lead. An earlier clock at the SRAM gives its read path that much
-# more time and its input pins that much more hold margin.
+# An SRAM clock pin loads 25 fF, as much as fifty registers, so each SRAM
+# gets a clock buffer of its own beside the pin. The buffer's input joins
+# the net on the way from the nearest ungated leaf buffer to the root that
+# arrives closest to the registers' mean arrival less the specified lead and
+# the delay of the buffer and its wires. An earlier clock at the SRAM gives
+# its read path that much more time and its input pins that much more hold
+# margin.
 proc clock_buffers_near {x y} {
   set found {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -53,53 +52,59 @@ proc clock_buffers_near {x y} {
   return [lsort -integer -index 0 $found]
 }
 
-# The nets from a buffer's output up to the root, each with the pin whose
-# arrival it gets, or nothing where a clock gate lies on the way.
-proc tree_nets_above {leaf} {
-  set name [$leaf getName]
-  set nets [list [list [[$leaf findITerm Y] getNet] $name/Y]]
-  set inst $leaf
+# A buffer's ancestors up to the root, or nothing where a clock gate or a
+# delay buffer lies on the way
+proc ungated_ancestors {inst} {
+  set ancestors {}
   while {1} {
-    set net [[$inst findITerm A] getNet]
-    lappend nets [list $net [$inst getName]/A]
-    set driver [$net getFirstOutput]
+    set driver [[[$inst findITerm A] getNet] getFirstOutput]
     if {$driver eq "NULL"} {
-      return $nets
+      return $ancestors
     }
     set inst [$driver getInst]
     if {![string match clkbuf* [$inst getName]]} {
       return {}
     }
+    lappend ancestors $inst
   }
 }
 
 estimate_parasitics -placement
 source /opt/signoff/sdc.tcl
-set target [expr {[mean_clock_arrival clk ss] - $sram_clock_lead_ps}]
+set target [expr {[mean_clock_arrival clk ss] - $sram_clock_lead_ps - $sram_buffer_delay_ps}]
+set buffer_master [[ord::get_db] findMaster $sram_clock_buffer]
+set count 0
 foreach entry $sram_clocks {
   lassign $entry inst old_net
-  set box [[$inst findITerm clk] getBBox]
-  set x [$box xCenter]
-  set y [$box yCenter]
-  set nets {}
-  set leaves 0
-  foreach near [clock_buffers_near $x $y] {
-    set above [tree_nets_above [lindex $near 1]]
-    if {![llength $above]} continue
-    lappend nets {*}$above
-    if {[incr leaves] == $sram_tap_candidates} break
+  set pin [[$inst findITerm clk] getBBox]
+  set candidates {}
+  foreach near [clock_buffers_near [$pin xCenter] [$pin yCenter]] {
+    set leaf [lindex $near 1]
+    set ancestors [ungated_ancestors $leaf]
+    if {![llength $ancestors]} continue
+    lappend candidates [[$leaf findITerm Y] getNet] [$leaf getName]/Y
+    foreach stage [concat [list $leaf] [lrange $ancestors 0 end-1]] {
+      lappend candidates [[$stage findITerm A] getNet] [$stage getName]/A
+    }
+    break
   }
   set best ""
   set best_error Inf
-  foreach candidate $nets {
-    lassign $candidate net pin
-    set error [expr {abs([get_property [get_pins $pin] arrival_max_rise] - $target)}]
+  foreach {net pin_name} $candidates {
+    set error [expr {abs([get_property [get_pins $pin_name] arrival_max_rise] - $target)}]
     if {$error < $best_error} {
       set best $net
       set best_error $error
     }
   }
-  [$inst findITerm clk] connect $best
+  set buffer [odb::dbInst_create $block $buffer_master sram_clkbuf_[incr count]]
+  set sram_net [odb::dbNet_create $block sram_clknet_$count]
+  $sram_net setSigType CLOCK
+  [$buffer findITerm A] connect $best
+  [$buffer findITerm Y] connect $sram_net
+  [$inst findITerm clk] connect $sram_net
+  $buffer setLocation [expr {[$pin xCenter] - [$buffer_master getWidth] / 2}] [$pin yCenter]
+  $buffer setPlacementStatus PLACED
 }
 
 # Partition clock pins
