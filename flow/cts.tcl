@@ -132,11 +132,11 @@ estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin_ps -max_passes $repair_passes
 repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent $hold_buffer_percent
 join_fences
-detailed_placement
+detailed_placement -max_displacement $hold_displacement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin_ps -max_passes $repair_passes
 join_fences
-detailed_placement
+detailed_placement -max_displacement $hold_displacement
 optimize_mirroring
 global_connect
 

@@ -114,6 +114,10 @@ set setup_margin_ps 0
 # Each repair pass at the top retimes the long nets across the strip and
 # takes seconds, so the top gets fewer passes than the partition.
 set repair_passes 200
+# The scan_en tree is left to a later stage at the top. Buffered with the
+# other nets here, it spread buffers over the partitions that the channel
+# fences could not take (DPL-0017).
+set buffer_scan_enable 0
 
 # Clock tree
 set min_clock_layer M4
@@ -123,7 +127,8 @@ set sram_clock_lead_ps 40
 set sram_clock_buffer BUFx8_ASAP7_75t_L
 # A tap arrives about 65 ps before the SRAM pin behind its buffer
 set sram_buffer_delay_ps 65
-set hold_margin_ps 10
+set hold_margin_ps 5
+set hold_displacement {1500 300}
 set hold_buffer_percent 40
 
 # Routing

@@ -20,7 +20,7 @@ estimate_parasitics -global_routing
 repair_design -buffer_gain 0
 global_route -start_incremental
 join_fences
-detailed_placement
+detailed_placement -max_displacement $hold_displacement
 global_route -end_incremental -congestion_report_file $reports/5_1_congestion_design.rpt
 
 estimate_parasitics -global_routing
@@ -28,7 +28,7 @@ repair_timing -setup -setup_margin $setup_margin_ps -max_passes $repair_passes
 repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent $hold_buffer_percent
 global_route -start_incremental
 join_fences
-detailed_placement
+detailed_placement -max_displacement $hold_displacement
 global_route -end_incremental -congestion_report_file $reports/5_1_congestion_timing.rpt
 
 save_stage 5_1_grt

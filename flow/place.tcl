@@ -25,7 +25,9 @@ insert_buffer -buffer_cell $buffer_cell -net scan_en -buffer_name scan_en_port_b
 # while the plain repair takes under three minutes.
 # scan_en is held at 0 in this mode, and repair_design leaves a constant net
 # alone, so its case analysis is lifted while the shift tree is buffered.
-unset_case_analysis [get_ports scan_en]
+if {$buffer_scan_enable} {
+  unset_case_analysis [get_ports scan_en]
+}
 repair_design -buffer_gain 0
 set_case_analysis 0 [get_ports scan_en]
 join_fences

@@ -82,6 +82,7 @@ set scan_band 2.7
 set place_density 0.62
 set setup_margin_ps 0
 set repair_passes 10000
+set buffer_scan_enable 1
 
 # Clock tree
 # The SRAM clock pins take a tap about 40 ps ahead of the registers' mean
@@ -94,7 +95,11 @@ set sram_clock_lead_ps 40
 set sram_clock_buffer BUFx8_ASAP7_75t_L
 # A tap arrives about 65 ps before the SRAM pin behind its buffer
 set sram_buffer_delay_ps 65
-set hold_margin_ps 10
+set hold_margin_ps 5
+# Detailed placement may move a cell up to 1,500 sites and 300 rows once the
+# hold buffers are in. The default window of 500 sites and 100 rows failed
+# with 10,900 of them around the update unit.
+set hold_displacement {1500 300}
 set hold_buffer_percent 40
 
 # Routing

@@ -81,3 +81,55 @@ broadcast unit, the sequencer, the link unit, the history unit and the
 partial adders of c01 and c12. Each needs an RTL change (a registered send
 decision in the link, the μ negation a cycle earlier, a register between a
 partition crossing and its 64-bit add), and none has been made yet.
+
+Run T3 took the top through the same placement flow after RTL changes in
+the units that T2 named. The common cause was the fence assignment: a
+combinational cell between a channel register and a cap register could be
+placed in the channel, so a path crossed a partition twice. The link's
+output select was pulled into c23 by the status bits, the FIFO count logic
+into c23 and the cap's adder into c01. Registers on arrival in each cap
+remove those ties.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - change
+     - T2 (ps)
+     - T3 (ps)
+   * - link, broadcast, history
+     - send decision from a registered credit count, status bits held in
+       the south cap
+     - −561.7, −479.5, −326.8
+     - +109.0, +5.0, +1.6
+   * - channels and north cap
+     - no adds in the channels, beats landed and passed north, the four
+       beats added in the north cap in two 32-bit halves
+     - −328.7 (c01), −326.6 (c12), −150.9 (cap)
+     - +332.2, +171.5, +0.7
+   * - sequencer
+     - south-cap events registered on arrival, μ negation over two cycles
+     - −249.6
+     - +59.4
+   * - dealer
+     - enable and pending table word registered on arrival
+     - −201.4
+     - +86.2
+   * - dividers
+     - none, they gained once the cap was less crowded
+     - −163.0
+     - −1.9
+
+.. code-block:: text
+
+   setup_wns_ps -1.9
+   setup_tns_ps -1.9
+   standard_cells 58488
+   slvt_share_pct 0.5
+   Endpoint: u_divider_s.remainder_sum[19]$_DFFE_PP_   -1.87   slack (VIOLATED)
+
+Repair started at −427.2 ps with 541 failing endpoints (T2: −884.7 ps and
+1,355). The bench stays bit-exact, the up leg is five cycles, the down leg
+20 (22 for μ) and an iteration 2,875 cycles. The top's flow check after
+placement still failed on the three SRAMs' supplies in T3, which the M6
+straps over them now fix (see the grid in ``doc/specification.rst``).

@@ -1,0 +1,82 @@
+Partition clock tree
+====================
+
+Runs P4 to P6 took ``qeq_partition`` from placement through the clock tree
+(``make partition-cts``), with setup repaired at SS and hold at SS and FF.
+
+P4 built the tree on the P3 placement. Setup repair reached −5.5 ps, and
+2,560 hold buffers then fixed 5,921 hold endpoints, most of them scan
+inputs, at the cost of setup (−50.7 ps at the end of the stage). The worst
+path ran through the partial-sum bank: the selected row, a 33-bit add,
+saturation and a gain buffer tree to the 32 row registers of each lane.
+
+.. code-block:: text
+
+   g_lane[1].u_lane.u_bank.selected[32]  ->  g_row[9].sum[38]    -50.67 slack (VIOLATED)
+     ... 19 adder stages ...
+     24.35 1231.81 ^ rebuffer4221/Y (BUFx6f_ASAP7_75t_SL)
+     29.91 1261.73 ^ gain924/Y (BUFx24_ASAP7_75t_SL)
+     41.25 1356.45 ^ gain868/Y (BUFx2_ASAP7_75t_L)
+     35.55 1392.00 ^ gain867/Y (BUFx24_ASAP7_75t_L)
+
+Global routing of P4 was stopped in its overflow iterations: ``scan_en``
+was a single net of 9,887 pins (repair_design leaves a net under case
+analysis alone). The place stage now lifts the case analysis while it
+buffers that net. P5, with a tighter ABC delay target (700 ps against 900),
+was stopped after synthesis, since ABC gave the same 48,604 cells and
+reported 984 ps either way. The bank was changed instead: the new sum is
+registered and written into its row a cycle later, and the row being
+written is forwarded into the selection. The bench stayed bit-exact.
+
+With the bank changed, setup after the tree was met (+0.35 ps, P6), but
+the SRAM taps then went wrong. Hung directly on a tree net, an SRAM clock
+pin (25 fF, as much as fifty registers) slowed that net, and the kernel
+table and row state were clocked about 90 ps after their input registers.
+Hold repair needed 15,600 to 16,600 buffers (P6, and P6b with the tree's
+levels balanced across the clock gates, which made no difference), and
+detailed placement could not fit them (DPL-0036). Each SRAM now has a
+BUFx8 of its own beside its clock pin, fed from the net on the way from its
+nearest ungated leaf to the root that arrives closest to the target.
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM clock pin, SS, ps from the mean register arrival
+     - P4 (leaf net)
+     - P6 (leaf net)
+     - own buffer
+   * - lane 0 copy
+     - −152.4
+     - −13.9
+     - −40.3
+   * - lane 0 pair list, first
+     - −92.2
+     - −28.1
+     - −37.4
+   * - lane 0 pair list, second
+     - −22.6
+     - +33.5
+     - −16.5
+   * - lane 1 copy
+     - −108.3
+     - +0.3
+     - −27.6
+   * - lane 1 pair list, first
+     - −86.4
+     - −16.2
+     - −24.6
+   * - lane 1 pair list, second
+     - −39.9
+     - −6.5
+     - −22.6
+   * - kernel table
+     - −60.9
+     - +89.4
+     - −27.5
+   * - row state
+     - −76.3
+     - +92.1
+     - −27.0
+
+The "own buffer" column was measured right after the taps, before repair,
+on the P6 placement.
