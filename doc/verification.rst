@@ -127,3 +127,55 @@ ports:
 
 One more, an internal node of a divider's leading-zero count, is a divisor
 width that no case produces, and has no test yet.
+
+Own checks on the layout
+------------------------
+
+The sign-off command does not trace scan chains, simulate the netlist in
+four states, time both levels flat or measure the floorplan targets, so the
+project has its own scripts for these. Each is run by ``make signoff`` on
+the final layout and fails on a missing input, a crash or a time-out. Each
+has been seen to fail on a bad input of its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - script
+     - what it checks
+     - bad input that fails it
+   * - ``scripts/scan_shift.py LEVEL``
+     - shifts a random stream through all eight chains of the final
+       netlist at once (Verilator, cell models from Liberty) and expects
+       each chain's length and inversion from the stitching record; every
+       cycle, no SRAM's ``ce_in`` may be high
+     - ``--break CHAIN`` reconnects one scan input to a wrong net
+   * - ``scripts/four_state_reset.py --netlist``
+     - Icarus simulation of the netlist with every register unknown at the
+       start: no valid, ready or credit output may be X or Z after reset
+     - ``--cut-reset OUTPUT`` feeds that output's register from itself
+   * - ``scripts/targets.py LEVEL``
+     - partition utilization at the floorplan (54%) and at the given stage,
+       channel widths at the top (at most 12 um), SLVT share (at most 32% of
+       the standard cells)
+     - ``--selftest`` moves a partition by 3 um in a copy of the top
+   * - ``scripts/flat_timing.py``
+     - both levels' netlists and parasitics in one OpenSTA session a
+       corner: setup at SS, hold at SS and FF, and each path across a
+       partition boundary against the 600 ps left outside the partition
+     - a missing SPEF
+   * - ``scripts/latency_legs.py``
+     - up leg (at most 6 cycles) and down leg (at most 24) on the RTL
+     - ``--up-limit 3``, below the measured leg
+
+On the placed databases (run P3 and the top's T2) the scan check found
+1,224 flops in each partition chain and 6,178 or 6,179 in each top chain,
+with no SRAM enabled, and the four-state runs passed at both levels. Flat
+timing on placed databases with estimated parasitics and ideal clocks is
+only an estimate, and it showed one crossing path over its budget
+(``u_partition_2/pt_valid`` into channel c12, 820.6 ps on the top's side
+against 600 ps, with positive flat slack), which the RTL of run T3 removed by
+landing partition 3's beat in c12 instead.
+
+The scan chains of partition 0 end at the top's ``scan_out`` port, so in
+functional mode the partition's 600 ps and the port's 600 ps leave no time
+for the top's wire. The flat script judges those paths by flat slack alone.

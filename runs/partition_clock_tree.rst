@@ -1,7 +1,7 @@
 Partition clock tree
 ====================
 
-Runs P4 to P6 took ``qeq_partition`` from placement through the clock tree
+Runs P4 to P10 took ``qeq_partition`` from placement through the clock tree
 (``make partition-cts``), with setup repaired at SS and hold at SS and FF.
 
 P4 built the tree on the P3 placement. Setup repair reached −5.5 ps, and
@@ -28,15 +28,20 @@ reported 984 ps either way. The bank was changed instead: the new sum is
 registered and written into its row a cycle later, and the row being
 written is forwarded into the selection. The bench stayed bit-exact.
 
-With the bank changed, setup after the tree was met (+0.35 ps, P6), but
-the SRAM taps then went wrong. Hung directly on a tree net, an SRAM clock
-pin (25 fF, as much as fifty registers) slowed that net, and the kernel
-table and row state were clocked about 90 ps after their input registers.
-Hold repair needed 15,600 to 16,600 buffers (P6, and P6b with the tree's
-levels balanced across the clock gates, which made no difference), and
-detailed placement could not fit them (DPL-0036). Each SRAM now has a
-BUFx8 of its own beside its clock pin, fed from the net on the way from its
-nearest ungated leaf to the root that arrives closest to the target.
+With the bank changed, setup after the tree was met (+0.35 ps), but the
+SRAM taps then went wrong. Hung directly on a tree net, an SRAM clock pin
+(25 fF, as much as fifty registers) slowed that net, and the kernel table
+and row state were clocked about 90 ps after their input registers. Hold
+repair stopped at its buffer limit in P6 (11,615 buffers, −46 ps left at
+the row state's ``wd_in``), and in P7 (tree levels balanced across the
+clock gates, which made no difference) and P8 (taps from the nearest leaf
+only, as in P4) it needed 15,600 to 16,600 buffers that detailed placement
+could not fit (DPL-0036). Each SRAM now has a BUFx8 of its own beside its
+clock pin, fed from the net on the way from its nearest ungated leaf to the
+root that arrives closest to the target. In P9 that left 10,858 hold
+buffers at a 10 ps margin, still too many to legalize in the default
+window around the update unit. P10 repairs hold to 5 ps and legalizes in a
+window of 1,500 sites and 300 rows.
 
 .. list-table::
    :header-rows: 1
@@ -79,4 +84,62 @@ nearest ungated leaf to the root that arrives closest to the target.
      - −27.0
 
 The "own buffer" column was measured right after the taps, before repair,
-on the P6 placement.
+on the same placement. At the end of P10 the SRAMs stand 18.9 to 43.6 ps
+ahead (kernel table −30.8, row state −30.4).
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change
+     - hold endpoints
+     - hold buffers
+     - setup WNS (ps)
+     - hold WNS (ps)
+     - result
+   * - P4
+     - first tree
+     - 5,921
+     - 2,560
+     - −50.7
+     - +6.9
+     - stage done; routing stopped on ``scan_en``
+   * - P6
+     - bank write a cycle later, taps among 12 leaves
+     - 6,680
+     - 11,615
+     - +0.35 before hold
+     - −46.5
+     - RSZ-0060, buffer limit
+   * - P7
+     - levels balanced, limit 40%
+     - 6,680
+     - 16,573
+     - +0.35 before hold
+     - +10.0
+     - DPL-0036
+   * - P8
+     - taps from the nearest leaf
+     - 6,575
+     - 15,599
+     - +0.57 before hold
+     - +10.0
+     - DPL-0036
+   * - P9
+     - own SRAM clock buffers
+     - 6,252
+     - 10,858
+     - 0.00 after hold
+     - +10.0
+     - DPL-0036
+   * - P10
+     - hold margin 5 ps, wider window
+     - 4,020
+     - 7,510
+     - +3.3
+     - −2.7
+     - stage done
+
+Setup and hold in this table are the flow's own at SS and FF with
+estimated placement parasitics. Hold of −2.7 ps after legalization is left
+to the repair at global route.

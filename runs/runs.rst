@@ -1,11 +1,12 @@
 Runs
 ====
 
-Each row is one run of the flow on the full design. Timing is at the SS
-corner in functional mode, with 5% OCV, 35 ps of setup uncertainty and ideal
-clocks, after placement repair. Figures that rest on the SRAMs' typical-only
-timing views are estimates. Hold, overflow and DRC come with the clock tree
-and routing, which no run has reached yet.
+Each row is one run of the flow on the full design. Timing is the flow's
+own, at the SS corner in functional mode with 5% OCV and 35 ps of setup
+uncertainty, and hold at FF, after the repair of the stage reached: ideal
+clocks at placement, propagated clocks and estimated placement parasitics
+after the clock tree. Every figure rests on the SRAMs' typical-only timing
+views and is an estimate.
 
 .. list-table::
    :header-rows: 1
@@ -70,12 +71,53 @@ and routing, which no run has reached yet.
      - not run
      - not run
      - 59,948
+   * - P4
+     - ``03b3969``
+     - partition
+     - clock tree; global route stopped
+     - −50.7
+     - −4,790
+     - +6.9
+     - not reached
+     - not run
+     - 60,686
+   * - P6 to P9
+     - ``ea477b5``
+     - partition
+     - clock tree, failed in hold repair or legalization
+     - +0.35 before hold
+     -
+     -
+     - not run
+     - not run
+     -
+   * - P10
+     - ``ea477b5``
+     - partition
+     - clock tree
+     - +3.3
+     - 0
+     - −2.7
+     - see record
+     - not run
+     - see record
+   * - T3
+     - ``5f9a167``
+     - top
+     - placement
+     - −1.9
+     - −1.9
+     - not run
+     - not run
+     - not run
+     - 58,488
 
 The flow scripts of these runs are those of ``c3d8a0d``, apart from comment
 wording and the top's grid and macro scripts, which changed after T1. P3 was
 rebuilt from a clean stamp set with the flow of ``1a86121`` and gave the same
 figures to the picosecond and the cell. T2 is the top on the same flow, with
-the caps' reset registers kept apart in synthesis. Records
-of the runs that decided something: ``partition_placement.rst``,
+the caps' reset registers kept apart in synthesis. P4 ran the
+clock-tree flow of ``e8f9ffb`` and P10 that of ``e97a786``. Records of the runs that
+decided something: ``partition_placement.rst``, ``partition_clock_tree.rst``,
 ``top_placement.rst`` and ``mutants_slot_insert.rst``. Pictures of P3 and T1
 are ``qeq_partition_placed.png`` and ``damselfly_qeq_placed.png``.
