@@ -111,6 +111,16 @@ views and is an estimate.
      - not run
      - not run
      - 58,488
+   * - T4
+     - ``5f9a167``
+     - top
+     - placement
+     - −9.5
+     - −46.8
+     - not run
+     - not run
+     - not run
+     - 58,621
 
 The flow scripts of these runs are those of ``c3d8a0d``, apart from comment
 wording and the top's grid and macro scripts, which changed after T1. P3 was
@@ -119,5 +129,5 @@ figures to the picosecond and the cell. T2 is the top on the same flow, with
 the caps' reset registers kept apart in synthesis. P4 ran the
 clock-tree flow of ``e8f9ffb`` and P10 that of ``e97a786``. Records of the runs that
 decided something: ``partition_placement.rst``, ``partition_clock_tree.rst``,
-``top_placement.rst`` and ``mutants_slot_insert.rst``. Pictures of P3 and T1
+``top_placement.rst`` and ``mutants_slot_insert.rst``. Pictures of P3 and T4
 are ``qeq_partition_placed.png`` and ``damselfly_qeq_placed.png``.

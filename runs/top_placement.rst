@@ -133,3 +133,24 @@ Repair started at −427.2 ps with 541 failing endpoints (T2: −884.7 ps and
 20 (22 for μ) and an iteration 2,875 cycles. The top's flow check after
 placement still failed on the three SRAMs' supplies in T3, which the M6
 straps over them now fix (see the grid in ``doc/specification.rst``).
+
+Run T4 placed the same RTL on the flow of ``e97a786``, with channels of 44
+rows (11.88 um) and the top's SRAMs joined to M7 by M6 straps. An attempt
+on the way, with ``scan_en`` buffered in the placement repair as in the
+partition, stopped in legalization (DPL-0017): the buffers of that
+10,000-pin net landed over the partitions and the channel fences could not
+take them. The top now leaves ``scan_en`` to a stage of its own, which is
+not written yet. T4 ends at WNS −9.5 ps and TNS −46.8 ps, all in the s
+divider's remainder, within the −56 ps target. Its flow checks after
+placement pass in both modes, supplies included.
+
+.. code-block:: text
+
+   setup_wns_ps -9.5
+   setup_tns_ps -46.8
+   standard_cells 58622
+   slvt_share_pct 0.5
+   [INFO PSM-0040] All shapes on net VDD are connected.
+   [INFO PSM-0040] All shapes on net VSS are connected.
+   flow checks passed in mode func
+   flow checks passed in mode shift

@@ -41,7 +41,7 @@ step divider bash tests/unit/run_divider.sh
 step signoff_top_function signoff_step "$out/signoff_top_function.txt" signoff/damselfly_qeq.toml \
   --only lock,design,bench,coverage,mutants -j "$cores" --out "$out/signoff/damselfly_qeq"
 step signoff_partition_function signoff_step "$out/signoff_partition_function.txt" signoff/qeq_partition.toml \
-  --only lock,design,bench -j "$cores" --out "$out/signoff/qeq_partition"
+  --only lock,design,bench,coverage -j "$cores" --out "$out/signoff/qeq_partition"
 
 # Own checks on the RTL
 step latency_legs python3 scripts/latency_legs.py

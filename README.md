@@ -20,42 +20,50 @@ test plan in `doc/verification.rst`.
 
 ## Status
 
-The design is not signed off. The RTL, the bench and the model are complete
-and agree bit for bit, and both levels are placed. The partition meets the
-placement timing target; the top does not. Clock trees, routing, GDS and the
-full sign-off runs have not been done yet.
+The design is not signed off. The RTL, the bench and the model agree bit
+for bit, and both levels meet the placement timing target. The partition
+has its clock tree, with the SRAM clocks on taps of their own about 30 ps
+ahead of the registers, and is being routed. The top is placed and its clock
+tree is being built. No level has been through `signoff run` on a layout
+yet, so hold, IR drop, routing, DRC, LVS and flat timing are still open.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| iteration over a full matrix, reduction wait excluded | 3,300 cycles | 2,874 | bench workload run, RTL `03b3969` |
-| up leg, last partial to the north port | 6 cycles | 5 | `scripts/latency_legs.py` on the RTL |
-| down leg, totals to α or β in use | 24 cycles | 20 | `scripts/latency_legs.py` on the RTL |
-| partition placed timing at SS, 5% OCV, 35 ps | WNS ≥ −56 ps | −12.2 ps, TNS −20.5 ps (estimate, typical SRAM views) | run P3, RTL `03b3969`, flow `1a86121` |
-| top placed timing at SS | WNS ≥ −56 ps | −561.7 ps, TNS −122.9 ns (open) | run T2, RTL `03b3969`, flow `1a86121` |
-| partition utilization at the floorplan | 54% | 54.0% first netlist, 52.6% now | run P3 |
-| channel width | at most 12 um | 10.26 um | top floorplan, run T2 |
-| SLVT share | at most 32% of cells | 1.7% partition, 1.7% top | runs P3 and T2 |
-| partition size, synthesized | 75,000 (1.5 × 50,000) | 48,604 cells | `make partition-synth`, RTL `03b3969` |
-| top size, synthesized, buffers aside | 45,000 (1.5 × 30,000) | about 50,400 (open) | `make top-synth`, RTL `03b3969` |
-| coverage, lines and branches | 90% | 99.1% and 98.5% | signoff coverage, RTL `a4fe649` |
-| mutants caught, all and control | 85% and 70% | 97% (29 of 30) and 80% (16 of 20) | signoff mutants, RTL `03b3969` |
-| hold at SS and FF, IR drop, routing, DRC, LVS, flat timing | as specified | not run yet | |
+| iteration over a full matrix, reduction wait excluded | 3,300 cycles | 2,875 | bench workload run, RTL `5f9a167` |
+| up leg, last partial to the north port | 6 cycles | 5 | `scripts/latency_legs.py`, RTL `5f9a167` |
+| down leg, totals to α or β in use | 24 cycles | 20 (22 for μ) | `scripts/latency_legs.py`, RTL `5f9a167` |
+| partition placed timing at SS, 5% OCV, 35 ps | WNS ≥ −56 ps | −1.4 ps, TNS −1.4 ps (estimate) | run P10, RTL `ea477b5`, flow `e97a786` |
+| top placed timing at SS | WNS ≥ −56 ps | −9.5 ps, TNS −46.8 ps (estimate) | run T4, RTL `5f9a167`, flow `e97a786` |
+| partition timing after the clock tree, SS setup and FF hold | 0 | +3.3 ps setup, −2.7 ps hold (estimate, flow's own) | run P10 |
+| SRAM clock lead over the registers' mean arrival | about 40 ps | 18.9 to 43.6 ps | run P10, `4_cts_sram_clocks.txt` |
+| partition utilization | 54% at the floorplan | 53.0% at the floorplan, 60.3% after the clock tree | `scripts/targets.py`, run P10 |
+| channel width | at most 12 um | 11.88 um | `scripts/targets.py`, run T4 |
+| SLVT share | at most 32% of cells | 1.6% partition, 0.5% top | `scripts/targets.py`, runs P10 and T4 |
+| partition size, synthesized | 75,000 (1.5 × 50,000) | 49,754 cells | `make partition-synth`, RTL `ea477b5` |
+| top size, synthesized, buffers aside | 45,000 (1.5 × 30,000) | 50,736 (open) | `make top-synth`, RTL `5f9a167` |
+| coverage, lines and branches | 90% | 98.9% and 98.3% | signoff coverage, RTL `5f9a167` before the bank change |
+| partition coverage, lines and branches | 90% | 99.0% and 98.3% | signoff coverage of `qeq_partition`, RTL `03b3969` |
+| mutants caught, all and control | 85% and 70% | 97% (29 of 30) and 80% (16 of 20) | signoff mutants, RTL `5f9a167` before the bank change |
+| hold, IR drop, routing, DRC, LVS, flat timing, scan shift on the final netlist | as specified | not run yet | |
 
 Open items, each in `signoff/pending` where sign-off judges it:
 
-- The top's placed timing (−561.7 ps in run T2). The worst paths are the
-  link output's send decision, the dividers, the broadcast unit, the μ
-  negation in front of the divider and the partial adders after each
-  partition crossing (`runs/top_placement.rst`).
-- The top's three SRAMs are not reached by its power grid.
-- The top synthesizes to about 50,400 logic cells against the 45,000 that
-  the size check allows. The planned sizes in the specification follow the
-  first full synthesis (about 250,000 cells in all, against the first plan's
+- Routing, GDS and sign-off of both levels. The partition's global route
+  needs its overflow iterations, and the top has not reached routing.
+- The top synthesizes to 50,736 logic cells against the 45,000 that the
+  size check allows. The planned sizes in the specification follow the
+  synthesized design (about 255,000 cells in all, against the first plan's
   115,000).
+- The top's `scan_en` is not buffered yet. Buffered with the other nets at
+  placement, its tree overflowed the channel fences, so it is left for a
+  stage of its own.
 - Four mutants survive that no test at the top's ports can reach: a
   partition's pending-command latch, the reset value of a partition's entry
   count, and two lane valid flags whose reset the pipeline empties anyway.
   A fifth, inside a divider's leading-zero count, has no test yet.
+- The scan chains of partition 0 end at the top's `scan_out` port, so in
+  functional mode the two 600 ps budgets leave the top's wire no time. The
+  flat timing script judges those paths by flat slack alone.
 
 ## Layout
 
@@ -82,10 +90,14 @@ requires: only its SIGNOFF PASS counts as signed off.
 ## Building
 
     make partition-place      # synthesis to placement of qeq_partition
-    make partition-abstract   # its LEF and Liberty at SS, TT and FF
+    make partition-route      # clock tree, global and detailed route
+    make partition-final      # filler, final database and GDS
+    make partition-abstract   # its LEF, and Liberty at SS, TT and FF, one session each
     make top-place            # the top on its strip
+    make top-final            # the top through routing to GDS
     make check-floorplan      # floorplan and scan targets of the partition
     make early                # signoff --early on both placed levels
+    make signoff              # both levels to GDS, signoff and the own checks
 
 `NUM_CORES` (default 4) pins the thread count. A full partition placement
 takes about 12 minutes on 4 cores, and the top's repair 15 to 20 minutes.
@@ -95,7 +107,7 @@ takes about 12 minutes on 4 cores, and the top's repair 15 to 20 minutes.
     make ci
 
 It runs the model's self-check, the divider's unit test, `signoff` on the
-bench at both levels with coverage and mutants at the top, the latency and four-state
-scripts, the partition's flow through global placement with its checks,
-the floorplan check, and `signoff --early` on both levels, and ends with a
-line of the form `N passed, N failed`.
+bench at both levels with coverage at both and mutants at the top, the
+latency and four-state scripts, the partition's flow through global
+placement with its checks, the floorplan check, and `signoff --early` on
+both levels, and ends with a line of the form `N passed, N failed`.
