@@ -62,8 +62,8 @@ named by their plusargs (``test=NAME``), and each reads its vectors from
      - serious
      - The SRAM wrappers hold ``ce_in`` low while ``scan_en`` is high. The
        dealer is held until configuration enables it.
-     - ``test=early_records``; scan shift simulation with the check that no
-       SRAM is enabled
+     - ``test=early_records``; ``scripts/scan_shift.py`` on each level's
+       netlist, which fails if any SRAM's ``ce_in`` is high during shift
    * - 6
      - A configuration packet during a build writes the single-port kernel
        table as the kernel unit reads it, and during a solve would change χ
@@ -92,10 +92,11 @@ named by their plusargs (``test=NAME``), and each reads its vectors from
      - Every SRAM input needs 50 ps of hold against a clock-to-output of
        about 29 ps at FF, so 3,500 to 5,800 hold buffers a partition.
      - serious
-     - SRAM clock pins on an earlier tap of the register tree, about 40 ps
-       ahead. The remaining hold buffers are counted in the cell budget.
-     - hold at FF after the clock tree, with the hold-buffer count, in
-       ``runs/``
+     - Each SRAM clock pin has a buffer of its own on an earlier tap of
+       the register tree, 19 to 44 ps ahead in run P10. The remaining hold
+       buffers are counted in the cell budget.
+     - hold at FF after the clock tree, with the hold-buffer count and
+       each SRAM's clock lead, in ``runs/partition_clock_tree.rst``
    * - 10
      - When one system converges first, its r·z reaches 0 and the next α is
        0/0.

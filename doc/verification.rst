@@ -114,19 +114,20 @@ Runs of the bench
 Mutants
 -------
 
-The sign-off mutant check passes, with these survivors left after the tests
-were extended for the earlier ones. None of them can be caught at the top's
-ports:
+The sign-off mutant check passes: 29 of 30 in the whole draw and 17 of 20
+in the control draw on the RTL of ``5f9a167`` with the partial-sum bank of
+``ea477b5``. The survivors, after the tests were extended for earlier ones,
+can't be caught at the top's ports:
 
 * a partition's one-deep pending-command latch, because the top never sends
   a command while a partition is busy;
-* the reset value of a partition's entry count, because build clears it
-  before any record;
 * the resets of two lane pipeline valid flags, because each flag takes its
   predecessor's value and the 16-cycle reset empties the chain anyway.
 
-One more, an internal node of a divider's leading-zero count, is a divisor
-width that no case produces, and has no test yet.
+An earlier draw also left the reset value of a partition's entry count,
+which build clears before any record. One more survivor, an internal node
+of a divider's leading-zero count, is a divisor width that no case
+produces, and has no test yet.
 
 Own checks on the layout
 ------------------------

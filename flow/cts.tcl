@@ -117,6 +117,7 @@ foreach entry $block_clocks {
 }
 estimate_parasitics -placement
 repair_clock_nets
+join_fences
 detailed_placement
 
 # Constraints against the built tree

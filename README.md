@@ -41,9 +41,9 @@ yet, so hold, IR drop, routing, DRC, LVS and flat timing are still open.
 | SLVT share | at most 32% of cells | 1.6% partition, 0.5% top | `scripts/targets.py`, runs P10 and T4 |
 | partition size, synthesized | 75,000 (1.5 × 50,000) | 49,754 cells | `make partition-synth`, RTL `ea477b5` |
 | top size, synthesized, buffers aside | 45,000 (1.5 × 30,000) | 50,736 (open) | `make top-synth`, RTL `5f9a167` |
-| coverage, lines and branches | 90% | 98.9% and 98.3% | signoff coverage, RTL `5f9a167` before the bank change |
+| coverage, lines and branches | 90% | 98.9% and 98.3% | signoff coverage in CI, RTL `ea477b5` and `5f9a167` |
 | partition coverage, lines and branches | 90% | 99.0% and 98.3% | signoff coverage of `qeq_partition`, RTL `03b3969` |
-| mutants caught, all and control | 85% and 70% | 97% (29 of 30) and 80% (16 of 20) | signoff mutants, RTL `5f9a167` before the bank change |
+| mutants caught, all and control | 85% and 70% | 96.7% (29 of 30) and 85% (17 of 20) | signoff mutants in CI, RTL `ea477b5` and `5f9a167` |
 | hold, IR drop, routing, DRC, LVS, flat timing, scan shift on the final netlist | as specified | not run yet | |
 
 Open items, each in `signoff/pending` where sign-off judges it:
@@ -57,10 +57,10 @@ Open items, each in `signoff/pending` where sign-off judges it:
 - The top's `scan_en` is not buffered yet. Buffered with the other nets at
   placement, its tree overflowed the channel fences, so it is left for a
   stage of its own.
-- Four mutants survive that no test at the top's ports can reach: a
-  partition's pending-command latch, the reset value of a partition's entry
-  count, and two lane valid flags whose reset the pipeline empties anyway.
-  A fifth, inside a divider's leading-zero count, has no test yet.
+- Three mutants survive that no test at the top's ports can reach: a
+  partition's pending-command latch and two lane valid flags whose reset
+  the pipeline empties anyway. A fourth, inside a divider's leading-zero
+  count, has no test yet.
 - The scan chains of partition 0 end at the top's `scan_out` port, so in
   functional mode the two 600 ps budgets leave the top's wire no time. The
   flat timing script judges those paths by flat slack alone.
