@@ -118,7 +118,7 @@ foreach entry $block_clocks {
 estimate_parasitics -placement
 repair_clock_nets
 join_fences
-detailed_placement
+detailed_placement -max_displacement $clock_displacement
 
 # Constraints against the built tree
 # The port budgets now count from the register nearest the mean arrival.

@@ -127,6 +127,10 @@ set sram_clock_lead_ps 40
 set sram_clock_buffer BUFx8_ASAP7_75t_L
 # A tap arrives about 65 ps before the SRAM pin behind its buffer
 set sram_buffer_delay_ps 65
+# The tree's buffers over the partitions are moved to the nearest fence,
+# which can lie further than the legalizer's default window of 500 sites
+# and 100 rows.
+set clock_displacement {1500 300}
 set hold_margin_ps 5
 set hold_displacement {1500 300}
 set hold_buffer_percent 40

@@ -95,6 +95,7 @@ set sram_clock_lead_ps 40
 set sram_clock_buffer BUFx8_ASAP7_75t_L
 # A tap arrives about 65 ps before the SRAM pin behind its buffer
 set sram_buffer_delay_ps 65
+set clock_displacement {500 100}
 set hold_margin_ps 5
 # Detailed placement may move a cell up to 1,500 sites and 300 rows once the
 # hold buffers are in. The default window of 500 sites and 100 rows failed
