@@ -69,13 +69,11 @@ proc ungated_ancestors {inst} {
   }
 }
 
-estimate_parasitics -placement
-source /opt/signoff/sdc.tcl
-set target [expr {[mean_clock_arrival clk ss] - $sram_clock_lead_ps - $sram_buffer_delay_ps}]
-set buffer_master [[ord::get_db] findMaster $sram_clock_buffer]
-set count 0
-foreach entry $sram_clocks {
-  lassign $entry inst old_net
+# Hang a macro's clock pin on the tree through a buffer of its own, at the
+# net on the way from the nearest ungated leaf to the root whose arrival
+# comes closest to the target
+proc hang_on_tree {inst target buffer_name net_name} {
+  global block buffer_master
   set pin [[$inst findITerm clk] getBBox]
   set candidates {}
   foreach near [clock_buffers_near [$pin xCenter] [$pin yCenter]] {
@@ -97,23 +95,35 @@ foreach entry $sram_clocks {
       set best_error $error
     }
   }
-  set buffer [odb::dbInst_create $block $buffer_master sram_clkbuf_[incr count]]
-  set sram_net [odb::dbNet_create $block sram_clknet_$count]
-  $sram_net setSigType CLOCK
+  set buffer [odb::dbInst_create $block $buffer_master $buffer_name]
+  set net [odb::dbNet_create $block $net_name]
+  $net setSigType CLOCK
   [$buffer findITerm A] connect $best
-  [$buffer findITerm Y] connect $sram_net
-  [$inst findITerm clk] connect $sram_net
+  [$buffer findITerm Y] connect $net
+  [$inst findITerm clk] connect $net
   $buffer setLocation [expr {[$pin xCenter] - [$buffer_master getWidth] / 2}] [$pin yCenter]
   $buffer setPlacementStatus PLACED
 }
 
+estimate_parasitics -placement
+source /opt/signoff/sdc.tcl
+set mean [mean_clock_arrival clk ss]
+set buffer_master [[ord::get_db] findMaster $sram_clock_buffer]
+set count 0
+foreach entry $sram_clocks {
+  incr count
+  hang_on_tree [lindex $entry 0] [expr {$mean - $sram_clock_lead_ps - $sram_buffer_delay_ps}] \
+    sram_clkbuf_$count sram_clknet_$count
+}
+
 # Partition clock pins
 # A partition's registers sit a whole tree below its clock pin, so the pin
-# is hung on the root net, and the top's registers land near the
-# partition's own mean arrival.
+# takes a tap that much earlier than the top's registers, less its buffer.
+set count 0
 foreach entry $block_clocks {
-  lassign $entry inst old_net
-  [$inst findITerm clk] connect [$block findNet $old_net]
+  incr count
+  hang_on_tree [lindex $entry 0] [expr {$mean - $block_clock_latency_ps - $sram_buffer_delay_ps}] \
+    block_clkbuf_$count block_clknet_$count
 }
 estimate_parasitics -placement
 repair_clock_nets

@@ -127,6 +127,8 @@ set sram_clock_lead_ps 40
 set sram_clock_buffer BUFx8_ASAP7_75t_L
 # A tap arrives about 65 ps before the SRAM pin behind its buffer
 set sram_buffer_delay_ps 65
+# Mean register arrival inside a partition at SS, from its clock pin
+set block_clock_latency_ps 337
 # The tree's buffers over the partitions are moved to the nearest fence,
 # which can lie further than the legalizer's default window of 500 sites
 # and 100 rows.

@@ -95,6 +95,7 @@ set sram_clock_lead_ps 40
 set sram_clock_buffer BUFx8_ASAP7_75t_L
 # A tap arrives about 65 ps before the SRAM pin behind its buffer
 set sram_buffer_delay_ps 65
+set block_clock_latency_ps 0
 set clock_displacement {500 100}
 set hold_margin_ps 5
 # Detailed placement may move a cell up to 1,500 sites and 300 rows once the
@@ -104,5 +105,8 @@ set hold_displacement {1500 300}
 set hold_buffer_percent 40
 
 # Routing
-set route_adjustment 0.25
+# Global route derates each layer by a tenth. At a quarter, the router took
+# 55 minutes of overflow passes to reach zero overflow, and at a tenth it
+# reached zero in 2 minutes with a quarter of the tracks in use.
+set route_adjustment 0.10
 set route_iterations 64
