@@ -130,8 +130,8 @@ set sram_buffer_delay_ps 65
 # Mean register arrival inside a partition at SS, from its clock pin
 set block_clock_latency_ps 337
 # The tree's buffers over the partitions are moved to the nearest fence,
-# which can lie further than the legalizer's default window of 500 sites
-# and 100 rows.
+# which can lie further than the legalizer's default window of 27 um. The
+# windows are in um.
 set clock_displacement {1500 300}
 set hold_margin_ps 5
 set hold_displacement {1500 300}

@@ -96,11 +96,12 @@ set sram_clock_buffer BUFx8_ASAP7_75t_L
 # A tap arrives about 65 ps before the SRAM pin behind its buffer
 set sram_buffer_delay_ps 65
 set block_clock_latency_ps 0
-set clock_displacement {500 100}
+set clock_displacement {27 27}
 set hold_margin_ps 5
-# Detailed placement may move a cell up to 1,500 sites and 300 rows once the
-# hold buffers are in. The default window of 500 sites and 100 rows failed
-# with 10,900 of them around the update unit.
+# Legalization windows in um. The default is 500 sites and 100 rows (27 um
+# each way). Once the hold buffers are in, a cell may move anywhere in the
+# partition, because the default window failed with 10,900 of them around
+# the update unit.
 set hold_displacement {1500 300}
 set hold_buffer_percent 40
 

@@ -40,8 +40,9 @@ could not fit (DPL-0036). Each SRAM now has a BUFx8 of its own beside its
 clock pin, fed from the net on the way from its nearest ungated leaf to the
 root that arrives closest to the target. In P9 that left 10,858 hold
 buffers at a 10 ps margin, still too many to legalize in the default
-window around the update unit. P10 repairs hold to 5 ps and legalizes in a
-window of 1,500 sites and 300 rows.
+window around the update unit. P10 repairs hold to 5 ps and lets legalization
+move a cell anywhere in the partition (a window of 1,500 by 300 um against
+the default 27 um).
 
 .. list-table::
    :header-rows: 1
@@ -143,3 +144,27 @@ ahead (kernel table −30.8, row state −30.4).
 Setup and hold in this table are the flow's own at SS and FF with
 estimated placement parasitics. Hold of −2.7 ps after legalization is left
 to the repair at global route.
+
+Global route
+------------
+
+Global routing of P10 with each layer derated by a quarter needed 55
+minutes of overflow passes (and a second round after the router dropped
+the double-spacing rule of one clock net) before it reached zero overflow.
+With the layers derated by a tenth it reached zero overflow in 2 minutes,
+with 24% of the tracks in use (M3 37%, M2 29%, M4 to M6 15 to 21%).
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2              741392        218481           29.47%             0 /  0 /  0
+   M3              992862        368217           37.09%             0 /  0 /  0
+   M4              733832        150808           20.55%             0 /  0 /  0
+   M5              845914        129021           15.25%             0 /  0 /  0
+   M6              740094        118730           16.04%             0 /  0 /  0
+   Total          4054094        985257           24.30%             0 /  0 /  0
+
+In both runs ``repair_design`` then crashed (signal 11 in
+``EstimateParasitics::ensureWireParasitic``, called from its early sizing
+round) on the global-route parasitics. The stage now goes straight to
+timing repair, since slew and capacitance were repaired at the clock tree.
