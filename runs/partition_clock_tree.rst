@@ -151,7 +151,8 @@ Global route
 Global routing of P10 with each layer derated by a quarter needed 55
 minutes of overflow passes (and a second round after the router dropped
 the double-spacing rule of one clock net) before it reached zero overflow.
-With the layers derated by a tenth it reached zero overflow in 2 minutes,
+With the layers derated by a tenth it reached zero overflow after five
+passes, in 2 minutes,
 with 24% of the tracks in use (M3 37%, M2 29%, M4 to M6 15 to 21%).
 
 .. code-block:: text

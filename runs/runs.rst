@@ -94,11 +94,11 @@ views and is an estimate.
    * - P10
      - ``ea477b5``
      - partition
-     - clock tree
-     - +3.3
+     - clock tree, then global route with repair
+     - +3.3 after the tree, +0.02 at global route
      - 0
-     - −2.7
-     - see record
+     - −2.7 after the tree
+     - 0 (layers derated by a tenth)
      - not run
      - see record
    * - T3
@@ -121,6 +121,16 @@ views and is an estimate.
      - not run
      - not run
      - 58,621
+   * - T5
+     - ``5f9a167``
+     - top
+     - clock tree, global route started
+     - 0.0
+     - 0
+     - −22.4
+     - not reached
+     - not run
+     - see record
 
 The flow scripts of these runs are those of ``c3d8a0d``, apart from comment
 wording and the top's grid and macro scripts, which changed after T1. P3 was

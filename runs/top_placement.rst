@@ -154,3 +154,35 @@ placement pass in both modes, supplies included.
    [INFO PSM-0040] All shapes on net VSS are connected.
    flow checks passed in mode func
    flow checks passed in mode shift
+
+Top clock tree
+--------------
+
+Run T5 built the top's tree on the T4 placement, with the partition's
+timing views written from its clock-tree database (P10) with estimated
+parasitics, since the routed partition is not ready. The tree spans the
+880 um strip in 13 to 14 buffer levels, and its registers' mean arrival is
+755 ps at SS and 506 ps at FF. Each partition clock pin hangs on its own
+buffer at a tap that precedes the top's registers by the partition's own
+latency of 337 ps (partition 2's pin at 305 ps). Two earlier attempts failed
+in the flow: the tree's buffers over the partitions could not be legalized
+in the default 27 um window (DPL-0036 and DPL-0017). A third, with the
+partition's views from its placement and the partition clock pins on the
+top's root net, started hold repair at −15.6 ns at a partition input
+(``u_partition_0/db_data[8]``) and was stopped; the cause was not traced.
+
+.. code-block:: text
+
+   setup_wns_ps 0.0
+   setup_tns_ps 0.0
+   hold_wns_ps -22.4
+   mean_clock_arrival_ss_ps 755.4
+   mean_clock_arrival_ff_ps 505.9
+   u_history.u_memory.u_macro/clk                  34.3
+   u_ingress_fifo.g_bank[0].u_bank.u_macro/clk     63.3
+   u_ingress_fifo.g_bank[1].u_bank.u_macro/clk     61.3
+
+The top's SRAMs came out 34 to 63 ps after the registers, not ahead: the
+65 ps allowed for the SRAM buffer and its wire was measured in the
+partition and does not hold in the caps. The top's ``scan_en`` is still
+unbuffered.

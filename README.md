@@ -21,11 +21,11 @@ test plan in `doc/verification.rst`.
 ## Status
 
 The design is not signed off. The RTL, the bench and the model agree bit
-for bit, and both levels meet the placement timing target. The partition
-has its clock tree, with the SRAM clocks on taps of their own about 30 ps
-ahead of the registers, and is being routed. The top is placed and its clock
-tree is being built. No level has been through `signoff run` on a layout
-yet, so hold, IR drop, routing, DRC, LVS and flat timing are still open.
+for bit, and both levels meet the placement timing target. Both levels have
+their clock trees (runs P10 and T5), the partition has been globally routed
+with zero overflow, and neither level has reached detailed routing, GDS or
+`signoff run` on a layout yet. Hold, IR drop, routing, DRC, LVS, power and
+flat timing are therefore still open.
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -35,7 +35,9 @@ yet, so hold, IR drop, routing, DRC, LVS and flat timing are still open.
 | partition placed timing at SS, 5% OCV, 35 ps | WNS ≥ −56 ps | −1.4 ps, TNS −1.4 ps (estimate) | run P10, RTL `ea477b5`, flow `e97a786` |
 | top placed timing at SS | WNS ≥ −56 ps | −9.5 ps, TNS −46.8 ps (estimate) | run T4, RTL `5f9a167`, flow `e97a786` |
 | partition timing after the clock tree, SS setup and FF hold | 0 | +3.3 ps setup, −2.7 ps hold (estimate, flow's own) | run P10 |
-| SRAM clock lead over the registers' mean arrival | about 40 ps | 18.9 to 43.6 ps | run P10, `4_cts_sram_clocks.txt` |
+| partition global route | no overflow | 0 overflow, 24% of tracks; setup +0.02 ps after repair (estimate) | run P10, flow `a55a39c` |
+| top timing after the clock tree, SS setup and FF hold | 0 | 0.0 ps setup, −22.4 ps hold (estimate, flow's own) | run T5, flow `a55a39c` |
+| SRAM clock lead over the registers' mean arrival | about 40 ps | 18.9 to 43.6 ps in the partition; 34 to 63 ps late at the top (open) | runs P10 and T5, `4_cts_sram_clocks.txt` |
 | partition utilization | 54% at the floorplan | 53.0% at the floorplan, 60.3% after the clock tree | `scripts/targets.py`, run P10 |
 | channel width | at most 12 um | 11.88 um | `scripts/targets.py`, run T4 |
 | SLVT share | at most 32% of cells | 1.6% partition, 0.5% top | `scripts/targets.py`, runs P10 and T4 |
@@ -48,8 +50,12 @@ yet, so hold, IR drop, routing, DRC, LVS and flat timing are still open.
 
 Open items, each in `signoff/pending` where sign-off judges it:
 
-- Routing, GDS and sign-off of both levels. The partition's global route
-  needs its overflow iterations, and the top has not reached routing.
+- Detailed routing, GDS and sign-off of both levels, with flat timing,
+  scan shift and the four-state run on the final netlists.
+- The top's SRAM clocks arrive after its registers, not ahead: the delay
+  allowed for an SRAM's own clock buffer was measured in the partition.
+- `repair_design` crashes on global-route parasitics (signal 11), so slew
+  and capacitance are repaired only up to the clock tree.
 - The top synthesizes to 50,736 logic cells against the 45,000 that the
   size check allows. The planned sizes in the specification follow the
   synthesized design (about 255,000 cells in all, against the first plan's
