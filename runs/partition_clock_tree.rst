@@ -169,3 +169,22 @@ In both runs ``repair_design`` then crashed (signal 11 in
 ``EstimateParasitics::ensureWireParasitic``, called from its early sizing
 round) on the global-route parasitics. The stage now goes straight to
 timing repair, since slew and capacitance were repaired at the clock tree.
+
+Timing repair at global route brought setup to +0.02 ps, after which 1,343
+hold buffers (1,155 endpoints, worst −14.9 ps at the row state's
+``wd_in``) and the incremental reroute left setup at −193.2 ps and hold at
+−4.7 ps. Legalization moved no cell more than 32.7 um. The worst path now
+has an AND2x2 driving a long net for 172 ps, the kind of slew that
+``repair_design`` would have fixed before the crash ruled it out.
+
+.. code-block:: text
+
+   setup_wns_ps -193.2
+   setup_tns_ps -7109.6
+   hold_wns_ps -4.7
+   u_update.running -> u_update.sums[187]
+     171.57  879.81 v _60184_/Y (AND2x2_ASAP7_75t_L)
+
+Detailed routing was not started on this database. The next run repairs
+slew on placement parasitics right before global routing and repeats the
+setup repair after the hold buffers, as the clock-tree stage does.

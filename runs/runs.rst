@@ -95,9 +95,9 @@ views and is an estimate.
      - ``ea477b5``
      - partition
      - clock tree, then global route with repair
-     - +3.3 after the tree, +0.02 at global route
+     - +3.3 after the tree, −193.2 at global route
      - 0
-     - −2.7 after the tree
+     - −2.7 after the tree, −4.7 at global route
      - 0 (layers derated by a tenth)
      - not run
      - see record
