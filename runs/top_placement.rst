@@ -186,3 +186,7 @@ The top's SRAMs came out 34 to 63 ps after the registers, not ahead: the
 65 ps allowed for the SRAM buffer and its wire was measured in the
 partition and does not hold in the caps. The top's ``scan_en`` is still
 unbuffered.
+
+T5's global route, with the layers derated by a quarter as the partition's
+first attempt was, had reached its eighth overflow pass after about 40
+minutes when these records were written; the partition needed a tenth.
