@@ -185,6 +185,10 @@ has an AND2x2 driving a long net for 172 ps, the kind of slew that
    u_update.running -> u_update.sums[187]
      171.57  879.81 v _60184_/Y (AND2x2_ASAP7_75t_L)
 
-Detailed routing was not started on this database. The next run repairs
-slew on placement parasitics right before global routing and repeats the
-setup repair after the hold buffers, as the clock-tree stage does.
+Detailed routing was not started on this database. An attempt to repair
+slew on placement parasitics right before global routing stopped at once
+(EST-0104, inconsistent parasitics state). The stage now repeats the setup
+repair after the hold buffers, as the clock-tree stage does. A run of that
+version had repeated the first repairs exactly (setup +0.018 ps, 1,343
+hold buffers) and was rerouting incrementally when these records were
+written, so its outcome is not known.
