@@ -189,6 +189,13 @@ Detailed routing was not started on this database. An attempt to repair
 slew on placement parasitics right before global routing stopped at once
 (EST-0104, inconsistent parasitics state). The stage now repeats the setup
 repair after the hold buffers, as the clock-tree stage does. A run of that
-version had repeated the first repairs exactly (setup +0.018 ps, 1,343
-hold buffers) and was rerouting incrementally when these records were
-written, so its outcome is not known.
+version repeated the first repairs exactly (setup +0.018 ps, 1,343 hold
+buffers, −193.2 ps after them), and the second setup repair then brought
+setup to +0.305 ps in 36 buffers, 60 resized cells and 62 pin swaps. It was
+in its last incremental reroute when these records were written, so the
+stage's final figures are not known.
+
+.. code-block:: text
+
+   0* | ... | -193.242 |  -2986.8 | -7109.6 | 127 | u_update.sums\[187\]
+   final | 9 | 60 | 36 | 0 | 62 | +0.0% | 0.305 | -1004.0 | 0.0 | 0 | u_update.write_x\[60\]

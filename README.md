@@ -36,7 +36,7 @@ flat timing are therefore still open.
 | partition placed timing at SS, 5% OCV, 35 ps | WNS ≥ −56 ps | −1.4 ps, TNS −1.4 ps (estimate) | run P10, RTL `ea477b5`, flow `e97a786` |
 | top placed timing at SS | WNS ≥ −56 ps | −9.5 ps, TNS −46.8 ps (estimate) | run T4, RTL `5f9a167`, flow `e97a786` |
 | partition timing after the clock tree, SS setup and FF hold | 0 | +3.3 ps setup, −2.7 ps hold (estimate, flow's own) | run P10 |
-| partition global route | no overflow | 0 overflow, 24% of tracks; setup −193.2 ps and hold −4.7 ps after hold repair (estimate, open) | run P10, flow `a55a39c` |
+| partition global route | no overflow | 0 overflow, 24% of tracks; setup −193.2 ps after hold repair, +0.305 ps after a second setup repair before its last reroute (estimate, open) | run P10, flows `a55a39c` and `3e6ae6b` |
 | top timing after the clock tree, SS setup and FF hold | 0 | 0.0 ps setup, −22.4 ps hold (estimate, flow's own) | run T5, flow `a55a39c` |
 | SRAM clock lead over the registers' mean arrival | about 40 ps | 18.9 to 43.6 ps in the partition; 34 to 63 ps late at the top (open) | runs P10 and T5, `4_cts_sram_clocks.txt` |
 | partition utilization | 54% at the floorplan | 53.0% at the floorplan, 60.3% after the clock tree | `scripts/targets.py`, run P10 |
