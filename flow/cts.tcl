@@ -11,6 +11,32 @@ set block [ord::get_db_block]
 # platform's default clock RC, which is more than twice M5's resistance.
 set_wire_rc -clock -layer M5
 
+# Shift tree
+# Where placement left scan_en unbuffered (the top, whose channel fences
+# could not take that tree beside the placement repair), it is buffered
+# here, with its case analysis lifted, and legalized in the wide window.
+# Every other net is held untouched, since placement has repaired them.
+if {!$buffer_scan_enable} {
+  set shift_nets {}
+  foreach load [[[$block findBTerm scan_en] getNet] getITerms] {
+    set output [[$load getInst] findITerm Y]
+    if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+      lappend shift_nets [get_nets [[$output getNet] getName]]
+    }
+  }
+  if {![llength $shift_nets]} {
+    error "no port buffer found on scan_en"
+  }
+  set_dont_touch [get_nets *]
+  unset_dont_touch $shift_nets
+  unset_case_analysis [get_ports scan_en]
+  repair_design -buffer_gain 0
+  unset_dont_touch [get_nets *]
+  set_case_analysis 0 [get_ports scan_en]
+  join_fences
+  detailed_placement -max_displacement $clock_displacement
+}
+
 # SRAMs off the tree
 # The tree builder would put the SRAMs on a macro tree of their own, with an
 # arrival far from the registers'. They are taken off the clock net here and
@@ -103,6 +129,49 @@ proc hang_on_tree {inst target buffer_name net_name} {
   [$inst findITerm clk] connect $net
   $buffer setLocation [expr {[$pin xCenter] - [$buffer_master getWidth] / 2}] [$pin yCenter]
   $buffer setPlacementStatus PLACED
+  return [list $inst $buffer $candidates]
+}
+
+# Move a tap once its buffer and wires are measured
+# The first choice assumes sram_buffer_delay_ps from tap to pin. Where the
+# tap lies far from the pin, as at the top, the wire adds to that. The
+# measured delay from the buffer's input to the pin replaces the estimate,
+# and the tap moves when the pin then lands more than a quarter of the
+# lead from its target.
+proc correct_tap {hung pin_target} {
+  global sram_clock_lead_ps
+  lassign $hung inst buffer candidates
+  set buffer_input [$buffer getName]/A
+  set arrival ""
+  foreach pin [get_pins -hierarchical */clk] {
+    if {[get_full_name [get_cells -of_objects $pin]] eq [string map {\\ {}} [$inst getName]]} {
+      set arrival [get_property $pin arrival_max_rise]
+    }
+  }
+  if {$arrival eq ""} {
+    error "correct_tap: no clock pin found on [$inst getName]"
+  }
+  if {abs($arrival - $pin_target) <= $sram_clock_lead_ps / 4.0} {
+    return 0
+  }
+  set delay [expr {$arrival - [get_property [get_pins $buffer_input] arrival_max_rise]}]
+  set best ""
+  set best_error Inf
+  foreach {net candidate} $candidates {
+    set error [expr {abs([get_property [get_pins $candidate] arrival_max_rise] + $delay - $pin_target)}]
+    if {$error < $best_error} {
+      set best $net
+      set best_error $error
+    }
+  }
+  set input [$buffer findITerm A]
+  if {[$input getNet] eq $best} {
+    return 0
+  }
+  $input disconnect
+  $input connect $best
+  puts "Tap of [$inst getName] moved: pin at [format %.1f $arrival] ps against [format %.1f $pin_target], buffer and wires [format %.1f $delay] ps"
+  return 1
 }
 
 estimate_parasitics -placement
@@ -110,10 +179,11 @@ source /opt/signoff/sdc.tcl
 set mean [mean_clock_arrival clk ss]
 set buffer_master [[ord::get_db] findMaster $sram_clock_buffer]
 set count 0
+set hung {}
 foreach entry $sram_clocks {
   incr count
-  hang_on_tree [lindex $entry 0] [expr {$mean - $sram_clock_lead_ps - $sram_buffer_delay_ps}] \
-    sram_clkbuf_$count sram_clknet_$count
+  lappend hung [hang_on_tree [lindex $entry 0] [expr {$mean - $sram_clock_lead_ps - $sram_buffer_delay_ps}] \
+    sram_clkbuf_$count sram_clknet_$count] [expr {$mean - $sram_clock_lead_ps}]
 }
 
 # Partition clock pins
@@ -122,11 +192,20 @@ foreach entry $sram_clocks {
 set count 0
 foreach entry $block_clocks {
   incr count
-  hang_on_tree [lindex $entry 0] [expr {$mean - $block_clock_latency_ps - $sram_buffer_delay_ps}] \
-    block_clkbuf_$count block_clknet_$count
+  lappend hung [hang_on_tree [lindex $entry 0] [expr {$mean - $block_clock_latency_ps - $sram_buffer_delay_ps}] \
+    block_clkbuf_$count block_clknet_$count] [expr {$mean - $block_clock_latency_ps}]
 }
 estimate_parasitics -placement
 repair_clock_nets
+estimate_parasitics -placement
+set moved 0
+foreach {entry pin_target} $hung {
+  incr moved [correct_tap $entry $pin_target]
+}
+if {$moved} {
+  estimate_parasitics -placement
+  repair_clock_nets
+}
 join_fences
 detailed_placement -max_displacement $clock_displacement
 

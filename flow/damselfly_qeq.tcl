@@ -138,5 +138,7 @@ set hold_displacement {1500 300}
 set hold_buffer_percent 40
 
 # Routing
-set route_adjustment 0.25
+# As in the partition, layers are derated by a tenth: at a quarter the
+# top's global route was still in overflow passes after half an hour.
+set route_adjustment 0.10
 set route_iterations 64

@@ -74,7 +74,12 @@ proc design_files {path} {
 }
 
 # Filler, extraction and streaming
-set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# The filler placer fills a gap only with cells of its neighbours' threshold
+# voltage, so every flavor's fillers are listed.
+set fill_cells {}
+foreach flavor {L R SL} {
+  lappend fill_cells FILLER_ASAP7_75t_$flavor FILLERxp5_ASAP7_75t_$flavor
+}
 set rcx_rules $platform_dir/rcx_patterns.rules
 set klayout_tech $platform_dir/KLayout/asap7.lyt
 set cell_gds [list \
