@@ -689,3 +689,13 @@ SRAM inputs need 50 ps of hold, more than a register's clock-to-output at
 FF. The SRAM clock pins are hung on an earlier tap of the register tree,
 about 40 ps ahead of their input registers, which those short paths can
 afford, and the remaining hold buffers are counted in the cell budget.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``5f9a167``: the files under ``rtl/`` are those
+of that commit. The placed, clock-tree and routing runs of both levels that
+followed called for no RTL change. A later change to ``rtl/`` needs a reason
+from a timing or sign-off report, a review finding or a failing test, named
+in its commit message, and the coverage and mutant checks in CI hold it to
+the same bench.

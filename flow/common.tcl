@@ -93,6 +93,25 @@ proc join_fences {} {
   }
 }
 
+# Hold repair in rounds
+# One call of repair_timing -hold can stop with RSZ-0064 long before the
+# margin is met (at the top's clock tree, -178 ps to -69 ps and then no
+# further), while a second call on the same database goes on to meet it.
+# The repair is called again while it still gains, up to five rounds.
+proc repair_hold {} {
+  global hold_margin_ps hold_buffer_percent
+  set before [worst_slack -min]
+  for {set round 1} {$round <= 5} {incr round} {
+    repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent $hold_buffer_percent
+    set after [worst_slack -min]
+    puts [format "Hold round %d: %.1f ps to %.1f ps" $round $before $after]
+    if {$after >= $hold_margin_ps || $after <= $before + 0.5} {
+      return
+    }
+    set before $after
+  }
+}
+
 # Stage end
 proc save_stage {name} {
   global build

@@ -197,6 +197,11 @@ foreach entry $block_clocks {
 }
 estimate_parasitics -placement
 repair_clock_nets
+join_fences
+detailed_placement -max_displacement $clock_displacement
+
+# The taps are judged once the tree is legalized, since legalization moves
+# the tree's buffers out of the partitions and changes its arrivals.
 estimate_parasitics -placement
 set moved 0
 foreach {entry pin_target} $hung {
@@ -205,9 +210,36 @@ foreach {entry pin_target} $hung {
 if {$moved} {
   estimate_parasitics -placement
   repair_clock_nets
+  join_fences
+  detailed_placement -max_displacement $clock_displacement
 }
-join_fences
-detailed_placement -max_displacement $clock_displacement
+
+# The tree stays where it is
+# Legalizing the hold buffers at the top moved cells by 278,000 um in all,
+# the tree's buffers among them, and the mean arrival then fell by 74 ps
+# while the taps judged against it grew late by up to 100 ps. Every buffer,
+# inverter and clock gate of the tree is held firm from here on.
+set firm 0
+set nets [list [[$block findBTerm clk] getNet]]
+while {[llength $nets]} {
+  set net [lindex $nets 0]
+  set nets [lrange $nets 1 end]
+  foreach term [$net getITerms] {
+    if {![$term isInputSignal]} continue
+    set inst [$term getInst]
+    if {![regexp {^(BUF|INV|HB|ICG)} [[$inst getMaster] getName]] || [$inst isFixed]} continue
+    if {[$inst getPlacementStatus] ne "FIRM"} {
+      $inst setPlacementStatus FIRM
+      incr firm
+    }
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        lappend nets [$output getNet]
+      }
+    }
+  }
+}
+puts "Clock tree cells held firm: $firm"
 
 # Constraints against the built tree
 # The port budgets now count from the register nearest the mean arrival.
@@ -220,7 +252,7 @@ estimate_parasitics -placement
 # Legalizing the hold buffers moves cells on setup paths, so setup is
 # repaired once more after they are placed.
 repair_timing -setup -setup_margin $setup_margin_ps -max_passes $repair_passes
-repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent $hold_buffer_percent
+repair_hold
 join_fences
 detailed_placement -max_displacement $hold_displacement
 estimate_parasitics -placement
@@ -239,7 +271,7 @@ estimate_parasitics -placement
 set handle [open $reports/4_cts_sram_clocks.txt w]
 foreach pin [get_pins -hierarchical */clk -filter "direction==input"] {
   set cell [get_cells -of_objects $pin]
-  if {[get_property $cell ref_name] ni $sram_masters} continue
+  if {[get_property $cell ref_name] ni [concat $sram_masters $synth_blackboxes]} continue
   puts $handle [format "%-60s %8.1f" [get_full_name $pin] [expr {[get_property $pin arrival_max_rise] - [mean_clock_arrival clk ss]}]]
 }
 close $handle

@@ -22,7 +22,7 @@ global_route -congestion_report_file $reports/5_1_congestion.rpt -verbose
 # which cost 190 ps of setup at this stage when left alone.
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin_ps -max_passes $repair_passes
-repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent $hold_buffer_percent
+repair_hold
 global_route -start_incremental
 join_fences
 detailed_placement -max_displacement $hold_displacement
