@@ -183,7 +183,7 @@ set hung {}
 foreach entry $sram_clocks {
   incr count
   lappend hung [hang_on_tree [lindex $entry 0] [expr {$mean - $sram_clock_lead_ps - $sram_buffer_delay_ps}] \
-    sram_clkbuf_$count sram_clknet_$count] [expr {$mean - $sram_clock_lead_ps}]
+    sram_clkbuf_$count sram_clknet_$count] $sram_clock_lead_ps
 }
 
 # Partition clock pins
@@ -193,7 +193,7 @@ set count 0
 foreach entry $block_clocks {
   incr count
   lappend hung [hang_on_tree [lindex $entry 0] [expr {$mean - $block_clock_latency_ps - $sram_buffer_delay_ps}] \
-    block_clkbuf_$count block_clknet_$count] [expr {$mean - $block_clock_latency_ps}]
+    block_clkbuf_$count block_clknet_$count] $block_clock_latency_ps
 }
 estimate_parasitics -placement
 repair_clock_nets
@@ -202,10 +202,13 @@ detailed_placement -max_displacement $clock_displacement
 
 # The taps are judged once the tree is legalized, since legalization moves
 # the tree's buffers out of the partitions and changes its arrivals.
+# Their targets count from the mean arrival of the legalized tree, which
+# lay 74 ps before that of the tree as built in the top's run T8.
 estimate_parasitics -placement
+set mean [mean_clock_arrival clk ss]
 set moved 0
-foreach {entry pin_target} $hung {
-  incr moved [correct_tap $entry $pin_target]
+foreach {entry lead} $hung {
+  incr moved [correct_tap $entry [expr {$mean - $lead}]]
 }
 if {$moved} {
   estimate_parasitics -placement
@@ -216,9 +219,9 @@ if {$moved} {
 
 # The tree stays where it is
 # Legalizing the hold buffers at the top moved cells by 278,000 um in all,
-# the tree's buffers among them, and the mean arrival then fell by 74 ps
-# while the taps judged against it grew late by up to 100 ps. Every buffer,
-# inverter and clock gate of the tree is held firm from here on.
+# and may take any cell up to 1,500 um away. Every buffer, inverter and
+# clock gate of the tree is held firm from here on, so that the taps set
+# above stay where they were judged.
 set firm 0
 set nets [list [[$block findBTerm clk] getNet]]
 while {[llength $nets]} {

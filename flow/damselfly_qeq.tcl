@@ -138,7 +138,8 @@ set hold_displacement {1500 300}
 set hold_buffer_percent 40
 
 # Routing
-# As in the partition, layers are derated by a tenth: at a quarter the
-# top's global route was still in overflow passes after half an hour.
-set route_adjustment 0.10
+# Layers are derated as in the partition, M7 as lightly as M5 and M6. At a
+# quarter on every layer the top's global route was still in overflow
+# passes after half an hour.
+set route_adjustment {M2 0.4 M3 0.3 M4 0.1 M5 0.05 M6 0.05 M7 0.05}
 set route_iterations 64

@@ -4,7 +4,9 @@ source flow/common.tcl
 load_database 4_cts {ss ff}
 source $rc_file
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
-set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $route_adjustment
+foreach {layer value} $route_adjustment {
+  set_global_routing_layer_adjustment $layer $value
+}
 set ::clock_tree_built 1
 read_sdc_strict $sdc_files(func)
 set_propagated_clock [all_clocks]

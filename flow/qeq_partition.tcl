@@ -106,8 +106,13 @@ set hold_displacement {1500 300}
 set hold_buffer_percent 40
 
 # Routing
-# Global route derates each layer by a tenth. At a quarter, the router took
-# 55 minutes of overflow passes to reach zero overflow, and at a tenth it
-# reached zero in 2 minutes with a quarter of the tracks in use.
-set route_adjustment 0.10
+# Each layer is derated on its own, the lower ones most. At a quarter on
+# every layer the router took 55 minutes of overflow passes to reach zero
+# overflow. At a tenth on every layer it reached zero in 2 minutes, but put
+# 37% of M3's tracks and 29% of M2's to use against 15 to 21% above, and
+# detailed routing then met 46,524 violations after its first pass, mostly
+# on M2 to M4, and took 65 minutes a pass on 8 threads. With 0.4 on M2, 0.3
+# on M3 and less above, zero overflow took 2 minutes and the upper layers
+# carry a fifth more wire (M4 to M6 at 19 to 26%).
+set route_adjustment {M2 0.4 M3 0.3 M4 0.1 M5 0.05 M6 0.05}
 set route_iterations 64
