@@ -200,8 +200,16 @@ repair_clock_nets
 join_fences
 detailed_placement -max_displacement $clock_displacement
 
+# Constraints against the built tree
+# The port budgets now count from the register nearest the mean arrival.
+set ::clock_tree_built 1
+read_sdc_strict $sdc_files(func)
+set_propagated_clock [all_clocks]
+
 # The taps are judged once the tree is legalized, since legalization moves
-# the tree's buffers out of the partitions and changes its arrivals.
+# the tree's buffers out of the partitions and changes its arrivals, and
+# under the constraints of the built tree, with which the top's mean
+# arrival in run T9 came out 32 ps later than under those read first.
 # Their targets count from the mean arrival of the legalized tree, which
 # lay 74 ps before that of the tree as built in the top's run T8.
 estimate_parasitics -placement
@@ -244,11 +252,6 @@ while {[llength $nets]} {
 }
 puts "Clock tree cells held firm: $firm"
 
-# Constraints against the built tree
-# The port budgets now count from the register nearest the mean arrival.
-set ::clock_tree_built 1
-read_sdc_strict $sdc_files(func)
-set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # Setup, then hold at both corners
