@@ -200,25 +200,25 @@ repair_clock_nets
 join_fences
 detailed_placement -max_displacement $clock_displacement
 
-# Constraints against the built tree
-# The port budgets now count from the register nearest the mean arrival.
-set ::clock_tree_built 1
-read_sdc_strict $sdc_files(func)
-set_propagated_clock [all_clocks]
-
 # The taps are judged once the tree is legalized, since legalization moves
-# the tree's buffers out of the partitions and changes its arrivals, and
-# under the constraints of the built tree, with which the top's mean
-# arrival in run T9 came out 32 ps later than under those read first.
+# the tree's buffers out of the partitions and changes its arrivals.
 # Their targets count from the mean arrival of the legalized tree, which
-# lay 74 ps before that of the tree as built in the top's run T8.
-estimate_parasitics -placement
-set mean [mean_clock_arrival clk ss]
-set moved 0
-foreach {entry lead} $hung {
-  incr moved [correct_tap $entry [expr {$mean - $lead}]]
-}
-if {$moved} {
+# lay 74 ps before that of the tree as built in the top's run T8. A moved
+# tap loads the net it joins, with its buffer and its wire, and the
+# registers below that net arrive later: in the top's run T9 the mean rose
+# by 32 ps after seven taps had moved once. The taps are therefore judged
+# again against the new mean, up to three times.
+for {set pass 1} {$pass <= 3} {incr pass} {
+  estimate_parasitics -placement
+  set mean [mean_clock_arrival clk ss]
+  set moved 0
+  foreach {entry lead} $hung {
+    incr moved [correct_tap $entry [expr {$mean - $lead}]]
+  }
+  puts [format "Tap pass %d: mean arrival %.1f ps, %d taps moved" $pass $mean $moved]
+  if {!$moved} {
+    break
+  }
   estimate_parasitics -placement
   repair_clock_nets
   join_fences
@@ -252,6 +252,11 @@ while {[llength $nets]} {
 }
 puts "Clock tree cells held firm: $firm"
 
+# Constraints against the built tree
+# The port budgets now count from the register nearest the mean arrival.
+set ::clock_tree_built 1
+read_sdc_strict $sdc_files(func)
+set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # Setup, then hold at both corners

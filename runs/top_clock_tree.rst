@@ -1,0 +1,107 @@
+Top clock tree
+==============
+
+Runs T5 to T9 built the top's clock tree (``make top-cts``) on the T4
+placement. The partitions were timed from views written from the P10 clock
+tree database (extracted from estimated placement parasitics, not from a
+routed layout), so every figure here is an estimate that the final views
+will move. Timing is the flow's own, setup at SS and hold at SS and FF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - flow change
+     - setup WNS (ps)
+     - hold WNS (ps)
+     - mean register arrival, SS (ps)
+     - SRAM clock pins from the mean (ps)
+     - partition clock pins from the mean (ps, target −337)
+   * - T5
+     - taps from the estimated buffer delay
+     - 0.0
+     - −22.4
+     - 755.4
+     - +34.3, +61.3, +63.3
+     - not reported
+   * - T6
+     - ``scan_en`` buffered at the stage's start; taps moved once measured,
+       before the tree is legalized
+     - −9.7
+     - −63.9
+     - 767.9
+     - +39.3, +63.1, +81.3
+     - not reported
+   * - T7
+     - taps moved after the tree is legalized; hold repaired in rounds
+     - −0.9
+     - −27.3
+     - 780.7
+     - +57.8, +80.8, +81.2
+     - −135.4, −229.1, −165.2, −253.8
+   * - T8
+     - the tree held firm before the hold buffers are legalized
+     - −2.1
+     - −27.2
+     - 782.3
+     - +61.1, +79.8, +80.4
+     - −139.1, −230.5, −165.9, −252.8
+   * - T9
+     - tap targets from the mean arrival of the legalized tree
+     - −4.3
+     - +3.0
+     - 790.4
+     - +17.3, +47.2, +47.7
+     - −261.9, −334.7, −425.0, −358.4
+
+T5 left ``scan_en`` as one net of 11,219 pins. From T6 on the clock-tree
+stage buffers it first, with every other net held untouched: 696 buffers in
+two nets, legalized inside the fences. A first attempt that let
+``repair_design`` work on every net (it runs without parasitics there)
+inserted 2,055 buffers in 12,473 nets and was stopped.
+
+The tree has 1,362 buffers, 13 to 14 levels and 1,006 dummy loads, over a
+sink region of 126 by 652 um. ``repair_clock_nets`` then finds 84 to 88
+wires longer than 151 um and buffers them, and those buffers (BUFx16f, 66
+to 104 ps each) fall on some branches and not on others. At FF the T6 tree
+clocked ``u_reduction.total_data[143]`` at 595 ps against 469 ps at the
+register nearest the mean, and the reduction ports' hold paths to those
+registers were the worst (−63.9 ps).
+
+In T6 and T7 the hold repair's first call stopped with RSZ-0064 (−178.7 ps
+to −69.1 ps in T6, after 29 buffers). A second call on the same database
+went on to +5.0 ps with 3,545 more buffers, so the flow now repairs hold in
+rounds while a round still gains.
+
+In T7 each tap was measured after the tree had been legalized, and moved:
+partition 2's clock pin, for one, was 176 ps early against its target. Yet
+at the end of the stage the mean register arrival was 780.7 ps against
+about 855 ps when the taps were set, and the taps were late again. T7's
+worst hold path ends in partition 3, whose registers the late tap clocked
+83 ps after the top's mean:
+
+.. code-block:: text
+
+   Startpoint: u_channel_c23.sc_data_out[8]$_DFFE_PP_
+   Endpoint: u_partition_3 (rising edge-triggered flip-flop clocked by clk)
+            -27.35   slack (VIOLATED)
+
+Legalizing T7's 3,545 hold buffers had moved cells by 277,966 um in all
+(77.4 um at most), so T8 held every buffer, inverter and clock gate of the
+tree firm once the taps were set. Its figures came out as T7's, which ruled
+that cause out. The targets were the cause: they counted from the mean
+arrival of the tree as CTS built it, before ``repair_clock_nets`` and
+legalization, which lies 74 ps after that of the legalized tree. T9 counts
+them from the legalized tree's mean (758.1 ps) and moved all seven taps.
+One hold round then took hold from −168.5 ps to +5.0 ps, and hold was met
+at the end of the stage (+3.0 ps), with setup at −4.3 ps.
+
+The mean still moved by 32 ps after T9's taps were set (790.4 ps at the
+end), and the SRAM clocks stayed 17 to 48 ps late and the partitions' pins
+up to 88 ps off their target. The mean is the same under the constraints
+read before and after the tree is built (790.4 ps both, on T9's database),
+so the constraints are not the cause. A moved tap joins a net higher in the
+tree and loads it with its buffer and wire, and every register below that
+net then arrives later. The stage now judges the taps again against the new
+mean, up to three times. The next top clock tree, on the routed partition's
+views, is the first to run that loop.
