@@ -100,7 +100,8 @@ The mean still moved by 32 ps after T9's taps were set (790.4 ps at the
 end), and the SRAM clocks stayed 17 to 48 ps late and the partitions' pins
 up to 88 ps off their target. The mean is the same under the constraints
 read before and after the tree is built (790.4 ps both, on T9's database),
-so the constraints are not the cause. A moved tap joins a net higher in the
+so the constraints are not the cause. The likely cause, not yet measured
+tap by tap, is the taps themselves: a moved tap joins a net higher in the
 tree and loads it with its buffer and wire, and every register below that
 net then arrives later. The stage now judges the taps again against the new
 mean, up to three times. The next top clock tree, on the routed partition's
