@@ -94,12 +94,23 @@ views and is an estimate.
    * - P10
      - ``ea477b5``
      - partition
-     - clock tree, then global route with repair
-     - +3.3 after the tree, −193.2 at global route
-     - 0
+     - clock tree, global route, detailed route stopped after three passes
+     - +3.3 after the tree, +0.305 at global route before its last reroute
+     - 0 after the tree
      - −2.7 after the tree, −4.7 at global route
      - 0 (layers derated by a tenth)
-     - not run
+     - 20,737 after three passes (46,524 after the first)
+     - see record
+   * - P11
+     - ``ea477b5``
+     - partition
+     - global route of P10's tree, each layer derated on its own; detailed
+       route started
+     - −9.8
+     - −75.2
+     - −17.5
+     - 0
+     - not reached
      - see record
    * - T3
      - ``5f9a167``
@@ -131,13 +142,57 @@ views and is an estimate.
      - not reached
      - not run
      - see record
+   * - T6
+     - ``5f9a167``
+     - top
+     - clock tree
+     - −9.7
+     - −140.0
+     - −63.9
+     - not run
+     - not run
+     - see record
+   * - T7
+     - ``5f9a167``
+     - top
+     - clock tree
+     - −0.9
+     - −1.7
+     - −27.3
+     - not run
+     - not run
+     - see record
+   * - T8
+     - ``5f9a167``
+     - top
+     - clock tree
+     - −2.1
+     - −2.1
+     - −27.2
+     - not run
+     - not run
+     - see record
+   * - T9
+     - ``5f9a167``
+     - top
+     - clock tree, global route stopped in overflow passes
+     - −4.3
+     - −5.4
+     - +3.0
+     - not reached
+     - not run
+     - see record
 
 The flow scripts of these runs are those of ``c3d8a0d``, apart from comment
 wording and the top's grid and macro scripts, which changed after T1. P3 was
 rebuilt from a clean stamp set with the flow of ``1a86121`` and gave the same
 figures to the picosecond and the cell. T2 is the top on the same flow, with
 the caps' reset registers kept apart in synthesis. P4 ran the
-clock-tree flow of ``e8f9ffb`` and P10 that of ``e97a786``. Records of the runs that
-decided something: ``partition_placement.rst``, ``partition_clock_tree.rst``,
-``top_placement.rst`` and ``mutants_slot_insert.rst``. Pictures of P3 and T4
+clock-tree flow of ``e8f9ffb`` and P10 that of ``e97a786``; P10's global and
+detailed route ran the flow of ``3e6ae6b``, and P11 and T9 that of
+``74279a2``. T5 to T9 time the partitions from views written from P10's
+clock-tree database. Records of the runs that decided something:
+``partition_placement.rst``, ``partition_clock_tree.rst``,
+``partition_route.rst``, ``top_placement.rst``, ``top_clock_tree.rst`` and
+``mutants_slot_insert.rst``. Pictures of P3 and T4
 are ``qeq_partition_placed.png`` and ``damselfly_qeq_placed.png``.

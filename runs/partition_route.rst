@@ -1,0 +1,58 @@
+Partition routing
+=================
+
+P10's global route (``flow/global_route.tcl`` of ``3e6ae6b``, every layer
+derated by a tenth) ended with zero overflow and setup at +0.305 ps after the
+second setup repair. Its database was taken into detailed routing
+(``make partition-route``, 8 threads, up to 64 passes).
+
+The first pass left 46,524 violations and took 65 minutes on 8 threads, with
+25 GB of memory. The second took 94 minutes, with other runs sharing the
+cores, and left 21,300.
+
+.. code-block:: text
+
+   after the first pass
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6
+   CutSpcTbl            0      0      0      0   1205      0    875      0    150      0
+   EOL                  0   1709      0   1267      0    675      0    228      0     19
+   Metal Spacing       27   1168      0   3969      0   1497      0    589      0     90
+   Short                0   4807    385   3214     84   1654     79    554     35     99
+   eolKeepOut           0   8277      0   4194      0   3787      0   1200      0     96
+
+   after the second pass
+   CutSpcTbl            0      0      0      0    761      0    630      0    125      0
+   EOL                  0    620      0    667      0    481      0    175      0     26
+   Metal Spacing        8    466      0   2350      0    787      0    315      0     44
+   Short                0   1296    164   1738     45    965     43    395     17     70
+   eolKeepOut           0   2739      0   2182      0   2739      0   1013      0    147
+
+Global route had used 37% of M3's tracks and 29% of M2's, against 15 to 21%
+on M4 to M6, so the lower layers were left to carry most of the detailed
+wiring. Two global routes of the P10 clock-tree database, without pin
+access, tried a derating for each layer:
+
+.. list-table::
+   :header-rows: 1
+
+   * - derating M2, M3, M4, M5, M6
+     - overflow
+     - usage M2, M3, M4, M5, M6
+     - wire length (um)
+   * - 0.1 on every layer (P10)
+     - 0 in 1 min 11 s
+     - 29, 37, 21, 15, 16%
+     - 678,943
+   * - 0.5, 0.35, 0.15, 0.1, 0.1
+     - still in overflow passes after 3 min, stopped
+     -
+     -
+   * - 0.4, 0.3, 0.1, 0.05, 0.05
+     - 0 in 2 min 12 s
+     - 34, 41, 26, 20, 19%
+     - 685,336
+
+The last is now the partition's setting. Its whole global-route stage (pin
+access, repair and the incremental reroutes) was started beside the
+detailed routing above, whose memory leaves no room for a second detailed
+route on this machine.

@@ -20,50 +20,60 @@ test plan in `doc/verification.rst`.
 
 ## Status
 
-The design is not signed off. The RTL, the bench and the model agree bit
-for bit, and both levels meet the placement timing target. Both levels have
-their clock trees (runs P10 and T5). The partition has been globally routed
-with zero overflow, but its setup slack fell to −193.2 ps after the hold
-repair there, so detailed routing was not started. Neither level has
-reached GDS or `signoff run` on a layout yet. Hold, IR drop, routing, DRC, LVS, power and
-flat timing are therefore still open.
+The design is not signed off. The RTL is frozen at `5f9a167`; the RTL, the
+bench and the model agree bit for bit, and both levels meet the placement
+timing target. Both levels have clock trees (partition run P10, top run T9,
+hold met in the flow at the top). Neither level has a detailed-routed
+layout yet: the partition's detailed routing of P10 was stopped after three
+passes at 20,737 violations and 4 hours 20 minutes, and a global route with
+each layer derated on its own (P11) was taken to detailed routing in its
+place. No level has reached GDS or `signoff run` on a layout, so routing,
+DRC, LVS, IR drop, power, signed-off timing, flat timing and the scan-shift
+and four-state runs on final netlists are still open. Figures below are the
+flow's own unless named otherwise; all rest on the SRAMs' typical-only
+timing views and are estimates.
 
 | target | limit | measured | source |
 |---|---|---|---|
 | iteration over a full matrix, reduction wait excluded | 3,300 cycles | 2,875 | bench workload run, RTL `5f9a167` |
-| up leg, last partial to the north port | 6 cycles | 5 | `scripts/latency_legs.py`, RTL `5f9a167` |
-| down leg, totals to α or β in use | 24 cycles | 20 (22 for μ) | `scripts/latency_legs.py`, RTL `5f9a167` |
-| partition placed timing at SS, 5% OCV, 35 ps | WNS ≥ −56 ps | −1.4 ps, TNS −1.4 ps (estimate) | run P10, RTL `ea477b5`, flow `e97a786` |
-| top placed timing at SS | WNS ≥ −56 ps | −9.5 ps, TNS −46.8 ps (estimate) | run T4, RTL `5f9a167`, flow `e97a786` |
-| partition timing after the clock tree, SS setup and FF hold | 0 | +3.3 ps setup, −2.7 ps hold (estimate, flow's own) | run P10 |
-| partition global route | no overflow | 0 overflow, 24% of tracks; setup −193.2 ps after hold repair, +0.305 ps after a second setup repair before its last reroute (estimate, open) | run P10, flows `a55a39c` and `3e6ae6b` |
-| top timing after the clock tree, SS setup and FF hold | 0 | 0.0 ps setup, −22.4 ps hold (estimate, flow's own) | run T5, flow `a55a39c` |
-| SRAM clock lead over the registers' mean arrival | about 40 ps | 18.9 to 43.6 ps in the partition; 34 to 63 ps late at the top (open) | runs P10 and T5, `4_cts_sram_clocks.txt` |
+| up leg, last partial to the north port | 6 cycles | 5 | `scripts/latency_legs.py`, RTL `5f9a167`, run at `096106f` |
+| down leg, totals to α or β in use | 24 cycles | 20 (22 for μ) | `scripts/latency_legs.py`, RTL `5f9a167`, run at `096106f` |
+| partition placed timing at SS, 5% OCV, 35 ps | WNS ≥ −56 ps | −1.4 ps, TNS −1.4 ps | run P10, RTL `ea477b5`, flow `e97a786` |
+| top placed timing at SS | WNS ≥ −56 ps | −9.5 ps, TNS −46.8 ps | run T4, RTL `5f9a167`, flow `e97a786` |
+| partition after the clock tree, SS setup and FF hold | 0 | +3.3 ps setup, −2.7 ps hold | run P10, flow `e97a786` |
+| partition global route | no overflow | 0 overflow; setup −9.8 ps, hold −17.5 ps after the last reroute | run P11, flow `74279a2` |
+| partition detailed route | 0 violations | 20,737 after three passes, stopped (open) | run P10, flow `3e6ae6b` |
+| top after the clock tree, SS setup and FF hold | 0 | −4.3 ps setup, +3.0 ps hold | run T9, flow `74279a2` |
+| top global route | no overflow | still in overflow passes when stopped (open) | run T9, flow `74279a2` |
+| SRAM clock lead over the registers' mean arrival | about 40 ps | 18.9 to 43.6 ps in the partition (P10); 17 to 48 ps late at the top (T9, open) | `4_cts_sram_clocks.txt` |
 | partition utilization | 54% at the floorplan | 53.0% at the floorplan, 60.3% after the clock tree | `scripts/targets.py`, run P10 |
 | channel width | at most 12 um | 11.88 um | `scripts/targets.py`, run T4 |
 | SLVT share | at most 32% of cells | 1.6% partition, 0.5% top | `scripts/targets.py`, runs P10 and T4 |
 | partition size, synthesized | 75,000 (1.5 × 50,000) | 49,754 cells | `make partition-synth`, RTL `ea477b5` |
 | top size, synthesized, buffers aside | 45,000 (1.5 × 30,000) | 50,736 (open) | `make top-synth`, RTL `5f9a167` |
-| coverage, lines and branches | 90% | 98.9% and 98.3% | signoff coverage in CI, RTL `ea477b5` and `5f9a167` |
-| partition coverage, lines and branches | 90% | 99.0% and 98.3% | signoff coverage of `qeq_partition`, RTL `03b3969` |
-| mutants caught, all and control | 85% and 70% | 96.7% (29 of 30) and 85% (17 of 20) | signoff mutants in CI, RTL `ea477b5` and `5f9a167` |
-| hold, IR drop, routing, DRC, LVS, flat timing, scan shift on the final netlist | as specified | not run yet | |
+| coverage, lines and branches | 90% | 98.9% and 98.3% | signoff coverage in CI, RTL `5f9a167` |
+| partition coverage, lines and branches | 90% | 99.0% and 98.3% | signoff coverage of `qeq_partition` in CI |
+| mutants caught, all and control | 85% and 70% | 96.7% (29 of 30) and 85% (17 of 20) | signoff mutants in CI, RTL `5f9a167` |
+| routing, DRC, LVS, IR drop, power, signed-off timing, flat timing, scan shift and four-state on final netlists | as specified | not run: no final layout yet | |
 
 Open items, each in `signoff/pending` where sign-off judges it:
 
-- Detailed routing, GDS and sign-off of both levels, with flat timing,
-  scan shift and the four-state run on the final netlists.
-- The top's SRAM clocks arrive after its registers, not ahead: the delay
-  allowed for an SRAM's own clock buffer was measured in the partition.
+- Detailed routing of both levels, GDS and sign-off, with flat timing,
+  scan shift and the four-state run on the final netlists. On this machine
+  a partition's detailed routing takes 25 to 29 GB, so the two levels route
+  one after the other.
+- The top's global route over the partitions has M7 alone, and its channels
+  are 11.88 um high; with the layers derated as in the partition it was
+  still in overflow passes when stopped.
+- The top's taps: the SRAM clocks arrive 17 to 48 ps after its registers
+  and the partitions' clock pins up to 88 ps off their target. The stage now
+  judges the taps again against the moved mean; it has not run yet.
 - `repair_design` crashes on global-route parasitics (signal 11), so slew
   and capacitance are repaired only up to the clock tree.
 - The top synthesizes to 50,736 logic cells against the 45,000 that the
   size check allows. The planned sizes in the specification follow the
   synthesized design (about 255,000 cells in all, against the first plan's
   115,000).
-- The top's `scan_en` is not buffered yet. Buffered with the other nets at
-  placement, its tree overflowed the channel fences, so it is left for a
-  stage of its own.
 - Three mutants survive that no test at the top's ports can reach: a
   partition's pending-command latch and two lane valid flags whose reset
   the pipeline empties anyway. A fourth, inside a divider's leading-zero
@@ -71,6 +81,10 @@ Open items, each in `signoff/pending` where sign-off judges it:
 - The scan chains of partition 0 end at the top's `scan_out` port, so in
   functional mode the two 600 ps budgets leave the top's wire no time. The
   flat timing script judges those paths by flat slack alone.
+- `make signoff` has not run end to end; its time is not yet known. Measured
+  stages: partition placement about 12 minutes on 4 cores, top placement 11
+  minutes on 6, the top's clock tree 40 to 45 minutes on 4 to 6, the
+  partition's global-route stage 42 to 84 minutes on 6.
 
 ## Layout
 
