@@ -52,7 +52,27 @@ access, tried a derating for each layer:
      - 34, 41, 26, 20, 19%
      - 685,336
 
-The last is now the partition's setting. Its whole global-route stage (pin
-access, repair and the incremental reroutes) was started beside the
-detailed routing above, whose memory leaves no room for a second detailed
-route on this machine.
+The last is now the partition's setting. Its whole global-route stage
+(run P11: pin access, repair, and the incremental reroutes, which took most
+of its 84 minutes) ended with zero overflow, setup at −9.8 ps (TNS −75.2 ps)
+and hold at −17.5 ps after its last reroute. P10's detailed routing was
+stopped in its fourth pass, after 4 hours 20 minutes, since the second and
+third passes had gained little (21,300 to 20,737), and P11's was started on
+10 threads. Its first pass left 30,338 violations against P10's 46,524, in
+56 minutes and about the same processor time (8 h 57 min against 8 h 29
+min), with 23 to 26 GB of memory:
+
+.. code-block:: text
+
+   P11, after the first pass
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6
+   CutSpcTbl            0      0      0      0    816      0    710      0    164      0
+   EOL                  0    988      0    515      0    516      0    179      0     21
+   Metal Spacing       27    664      0   2487      0   1414      0    552      0     97
+   Recheck              3   2180      0   1370      0    715      0    239      0     36
+   Short                0   1978    123   1256     49   1341     81    597     22    169
+   eolKeepOut           0   5418      0   1800      0   2791      0    906      0    114
+
+P11's detailed routing went on into its second pass and was stopped there;
+no routed partition database exists yet. M2's end-of-line keep-out and
+shorts are still the largest classes.

@@ -105,12 +105,12 @@ views and is an estimate.
      - ``ea477b5``
      - partition
      - global route of P10's tree, each layer derated on its own; detailed
-       route started
+       route stopped in its second pass
      - −9.8
      - −75.2
      - −17.5
      - 0
-     - not reached
+     - 30,338 after the first pass
      - see record
    * - T3
      - ``5f9a167``

@@ -25,9 +25,10 @@ bench and the model agree bit for bit, and both levels meet the placement
 timing target. Both levels have clock trees (partition run P10, top run T9,
 hold met in the flow at the top). Neither level has a detailed-routed
 layout yet: the partition's detailed routing of P10 was stopped after three
-passes at 20,737 violations and 4 hours 20 minutes, and a global route with
-each layer derated on its own (P11) was taken to detailed routing in its
-place. No level has reached GDS or `signoff run` on a layout, so routing,
+passes at 20,737 violations and 4 hours 20 minutes. A global route with
+each layer derated on its own (P11) left a third fewer violations after the
+first detailed pass (30,338 against 46,524), and its detailed routing was
+stopped in the second pass. No level has reached GDS or `signoff run` on a layout, so routing,
 DRC, LVS, IR drop, power, signed-off timing, flat timing and the scan-shift
 and four-state runs on final netlists are still open. Figures below are the
 flow's own unless named otherwise; all rest on the SRAMs' typical-only
@@ -42,7 +43,7 @@ timing views and are estimates.
 | top placed timing at SS | WNS ≥ −56 ps | −9.5 ps, TNS −46.8 ps | run T4, RTL `5f9a167`, flow `e97a786` |
 | partition after the clock tree, SS setup and FF hold | 0 | +3.3 ps setup, −2.7 ps hold | run P10, flow `e97a786` |
 | partition global route | no overflow | 0 overflow; setup −9.8 ps, hold −17.5 ps after the last reroute | run P11, flow `74279a2` |
-| partition detailed route | 0 violations | 20,737 after three passes, stopped (open) | run P10, flow `3e6ae6b` |
+| partition detailed route | 0 violations | 20,737 after three passes (P10, flow `3e6ae6b`); 30,338 after the first pass against P10's 46,524 (P11, flow `74279a2`); both stopped (open) | runs P10 and P11 |
 | top after the clock tree, SS setup and FF hold | 0 | −4.3 ps setup, +3.0 ps hold | run T9, flow `74279a2` |
 | top global route | no overflow | still in overflow passes when stopped (open) | run T9, flow `74279a2` |
 | SRAM clock lead over the registers' mean arrival | about 40 ps | 18.9 to 43.6 ps in the partition (P10); 17 to 48 ps late at the top (T9, open) | `4_cts_sram_clocks.txt` |
