@@ -106,3 +106,15 @@ tree and loads it with its buffer and wire, and every register below that
 net then arrives later. The stage now judges the taps again against the new
 mean, up to three times. The next top clock tree, on the routed partition's
 views, is the first to run that loop.
+
+Global route of T9
+------------------
+
+T9's clock-tree database went on to global route with the layers derated
+as in the partition (0.4 on M2, 0.3 on M3, 0.1 on M4, 0.05 above, M7 the
+top layer). Pin access took 20 minutes on 5 threads. The router then ran
+its overflow passes for about 1 hour 50 minutes and had reached the 16th of
+50 when it was stopped, with no congestion report written. Over the
+partitions, whose views obstruct M1 to M6, the top has M7 alone, and its
+channels are 11.88 um high, so the next attempt reads the congestion map
+by layer before any derating is changed.
