@@ -138,8 +138,20 @@ set hold_displacement {1500 300}
 set hold_buffer_percent 40
 
 # Routing
+# M7 is the only layer over the partitions, whose obstructions reach M6, and
+# the global router blocks the highest routing layer over such a block: with
+# M7 highest it saw no vertical track over any partition and routed the
+# 1,050 nets that cross each one through M3 and M5 there. Global routing
+# runs up to M8 with M8's capacity taken away.
+set route_ceiling_layer M8
 # Layers are derated as in the partition, M7 as lightly as M5 and M6. At a
 # quarter on every layer the top's global route was still in overflow
 # passes after half an hour.
 set route_adjustment {M2 0.4 M3 0.3 M4 0.1 M5 0.05 M6 0.05 M7 0.05}
-set route_iterations 64
+# The first full pass stops the detailed router after its first two passes,
+# both of which rip up and reroute every net, and takes the layout to GDS
+# and sign-off with the violations that remain, so that every class of
+# violation is known. One such pass took 56 minutes on 10 threads in the
+# partition, and the later passes, which rework only the areas around a
+# violation, are for closure.
+set route_iterations 2

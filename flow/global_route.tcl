@@ -7,6 +7,15 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clo
 foreach {layer value} $route_adjustment {
   set_global_routing_layer_adjustment $layer $value
 }
+# The global router blocks the highest routing layer over any block whose
+# obstructions reach the layer below it. Where that layer is the only one
+# over a block, the settings name a ceiling layer above it: the router is
+# given that layer with no capacity, and the detailed router keeps to the
+# real highest layer.
+if {[info exists route_ceiling_layer]} {
+  set_routing_layers -signal $min_routing_layer-$route_ceiling_layer -clock $min_clock_layer-$route_ceiling_layer
+  set_global_routing_layer_adjustment $route_ceiling_layer 1.0
+}
 set ::clock_tree_built 1
 read_sdc_strict $sdc_files(func)
 set_propagated_clock [all_clocks]
