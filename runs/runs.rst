@@ -182,6 +182,16 @@ views and is an estimate.
      - not reached
      - not run
      - see record
+   * - T10
+     - ``5f9a167``
+     - top
+     - clock tree, taps judged three times
+     - −5.9
+     - −10.8
+     - −34.6
+     - not run
+     - not run
+     - see record
 
 The flow scripts of these runs are those of ``c3d8a0d``, apart from comment
 wording and the top's grid and macro scripts, which changed after T1. P3 was
@@ -193,6 +203,7 @@ detailed route ran the flow of ``3e6ae6b``, and P11 and T9 that of
 ``74279a2``. T5 to T9 time the partitions from views written from P10's
 clock-tree database. Records of the runs that decided something:
 ``partition_placement.rst``, ``partition_clock_tree.rst``,
-``partition_route.rst``, ``top_placement.rst``, ``top_clock_tree.rst`` and
-``mutants_slot_insert.rst``. Pictures of P3 and T4
+``partition_route.rst``, ``top_placement.rst``, ``top_clock_tree.rst``,
+``top_route.rst`` and ``mutants_slot_insert.rst``. T10 ran the clock-tree
+flow of ``096106f``. Pictures of P3 and T4
 are ``qeq_partition_placed.png`` and ``damselfly_qeq_placed.png``.

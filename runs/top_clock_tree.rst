@@ -118,3 +118,44 @@ its overflow passes for about 1 hour 50 minutes and had reached the 16th of
 partitions, whose views obstruct M1 to M6, the top has M7 alone, and its
 channels are 11.88 um high, so the next attempt reads the congestion map
 by layer before any derating is changed.
+
+T10: the taps judged again
+--------------------------
+
+T10 ran the clock-tree stage of ``096106f`` (4 threads, 60 minutes) on T9's
+placement and views, with the taps judged again up to three times against
+the mean arrival of the legalized tree. The loop did not settle:
+
+.. code-block:: text
+
+   pass   mean arrival (SS)   taps moved   buffers added on clock nets
+   1      758.1 ps            6            89
+   2      790.4 ps            5            91
+   3      814.4 ps            5            93
+   end    839.2 ps
+
+Each pass moves the SRAM taps and the partitions' taps to nets nearer the
+root, ``repair_clock_nets`` then buffers the long wires that reach them
+(about 90 buffers a pass), and every register below those nets arrives
+about 30 ps later, so the next pass finds the taps late again. At the end
+of the stage the SRAM clocks stood 4 ps before the mean (history) and 31 ps
+after it (FIFO banks), against a lead of 40, and the partitions' pins at
+−310, −324, −474 and −410 ps against the target of −337. Setup was −5.9 ps
+(TNS −10.8 ps); hold, met at +5.0 ps after the second hold round, fell to
+−34.6 ps at FF once the last setup repair had removed 104 buffers, on paths
+from the ``pair_`` input ports into the ingress FIFO. T9's result (setup
+−4.3 ps, hold +3.0 ps) stays the better one.
+
+The taps of the macros and partitions therefore need a branch of their own
+from the clock root, sized to their target arrival, rather than a place on
+the register tree, which their load moves. The stage's tap report at the end:
+
+.. code-block:: text
+
+   u_history.u_memory.u_macro/clk                                   -4.1
+   u_ingress_fifo.g_bank[0].u_bank.u_macro/clk                      30.8
+   u_ingress_fifo.g_bank[1].u_bank.u_macro/clk                      30.3
+   u_partition_0/clk                                              -310.0
+   u_partition_1/clk                                              -324.2
+   u_partition_2/clk                                              -473.9
+   u_partition_3/clk                                              -410.1

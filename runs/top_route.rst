@@ -1,0 +1,99 @@
+Top global route
+================
+
+Run T9's global-route stage was stopped in its overflow passes. Global
+routes of T9's clock-tree database, without pin access and on one thread,
+then looked for the cause. Each used the derating of
+``flow/damselfly_qeq.tcl`` and wrote its congestion report; figures are
+GRT's own.
+
+M7 blocked over the partitions
+------------------------------
+
+With M2 to M7 as the routing layers, GRT left no vertical track over any
+partition: every vertical edge inside a partition that the congestion report
+lists has a capacity of 0, in every gcell column, and the 981 nets that
+cross partition 1 had 14,707 guides on M2 and 5,951 on M3 there against 69
+on M7. The partition's abstract obstructs M1 to M6 only, so M7 ought to be
+free. Neither taking the M6 obstruction off the abstract nor taking the top's
+M7 straps away changed it (M7 still carried 1% of the demand). The cause is
+a rule of the global router: over a block whose obstructions reach the layer
+just below the highest routing layer, that highest layer is blocked too.
+
+The fix keeps M7 from being the highest layer. Global routing runs up to M8
+with M8's capacity set to zero (``route_ceiling_layer`` in the settings,
+``flow/global_route.tcl``), and detailed routing keeps to M7, so no wire is
+drawn on M8, which stays the power grid's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - global route of T9's tree
+     - passes
+     - overflow
+     - usage M2, M3, M4, M5, M6, M7
+     - wire length (um)
+   * - M2 to M7, clock-tree rules kept
+     - 3, then restarted for each rule dropped; stopped
+     - not reached
+     -
+     -
+   * - M2 to M7, clock-tree rules taken off
+     - 3
+     - 1,467,054
+     - 60, 115, 46, 69, 22, 13%
+     - 1,799,775
+   * - M2 to M8, M8 at no capacity, rules taken off
+     - 8, 31 minutes
+     - 509,813
+     - 44, 41, 44, 34, 39, 61%
+     - 1,840,270
+
+The top's clock-tree nets carry a non-default rule (17 nets). While overflow
+remains, the global router drops that rule from one net at a time and starts
+its overflow passes again, which is what kept T9's stage in its passes for
+almost two hours.
+
+Over the partitions M7 still offers only 3 tracks a gcell edge in the
+global router's count, where a 0.57 um gcell holds 8.9 M7 tracks. The
+router halves a layer over a block that obstructs the layer below when the
+layer's default via is wide against its pitch, and VIA67's M7 shape is
+0.054 um long on a 0.064 um pitch; the straps take the rest. That leaves
+about 1,040 tracks across a partition for the 1,050 to 1,107 nets that cross
+it, so part of the overflow over the partitions is the global router's
+count alone: detailed routing sees every M7 track between the straps.
+
+What is left: the channels
+--------------------------
+
+With M7 open the remaining overflow lies in the channels and in the rows of
+each partition next to them, where only M2, M4 and M6 run east and west.
+The report of the third run lists 20,000 overflowing gcell edges (it lists
+no more); their overflow, summed by region:
+
+.. code-block:: text
+
+   region               horizontal   vertical
+   channels                  8,683          0
+   partition edges          16,011      1,235
+   over partitions          18,695     15,964
+   caps                        190          0
+
+At x = 150 um, 1,077 global-route guides cross channel c01 from east to
+west and 1,027 cross c12, where a 0.57 um gcell row offers about 28 tracks
+after derating, some 560 over the channel's height. 838 of the 1,077 nets in
+c01 are the channel's own stage logic, its hold buffers and its repair
+buffers (median span 27 um); the named buses come next (beats_c12_data 109,
+beats_c01_data 37, pt_data 29, sc_data 24). The channels' rows are only half
+full (c12 49.8%, c01 53.1%), but they hold 6,368 and 6,942 cells, of which
+2,178 and 1,573 are hold buffers, legalized up to tens of micrometres from
+the registers they serve. The partitions' pin groups sit in short stretches
+of each edge (``pr_*`` over the kernel table, ``sc_*`` and ``pt_*`` over the
+row state, ``db_*`` and ``rv_*`` at the centre), while the stage registers
+that they feed spread over the channel's whole width.
+
+So the top's routing needs fewer cells in the channels, and less sideways
+wire there: taps that bring the partitions' clock pins to their target (in
+T9 they lay 88 ps early to 75 ps late, which is where the channels' hold
+buffers come from), and partition pins placed over the stage logic they meet,
+at the same x on each partition so that crossing nets run straight on M7.
