@@ -148,10 +148,10 @@ set route_ceiling_layer M8
 # quarter on every layer the top's global route was still in overflow
 # passes after half an hour.
 set route_adjustment {M2 0.4 M3 0.3 M4 0.1 M5 0.05 M6 0.05 M7 0.05}
-# The first full pass stops the detailed router after its first two passes,
-# both of which rip up and reroute every net, and takes the layout to GDS
-# and sign-off with the violations that remain, so that every class of
-# violation is known. One such pass took 56 minutes on 10 threads in the
-# partition, and the later passes, which rework only the areas around a
-# violation, are for closure.
+# The first full pass stops the detailed router after its first three
+# passes (iterations 0 to 2), each of which reroutes every net, and takes
+# the layout to GDS and sign-off with the violations that remain, so that
+# every class of violation is known. The first took 40 minutes on 14
+# threads in the partition, and the later passes, which rework only the
+# areas around a violation, are for closure.
 set route_iterations 2

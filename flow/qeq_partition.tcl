@@ -115,10 +115,10 @@ set hold_buffer_percent 40
 # on M3 and less above, zero overflow took 2 minutes and the upper layers
 # carry a fifth more wire (M4 to M6 at 19 to 26%).
 set route_adjustment {M2 0.4 M3 0.3 M4 0.1 M5 0.05 M6 0.05}
-# The first full pass stops the detailed router after its first two passes,
-# both of which rip up and reroute every net, and takes the layout to GDS
-# and sign-off with the violations that remain, so that every class of
-# violation is known. One such pass took 56 minutes on 10 threads in the
-# partition, and the later passes, which rework only the areas around a
-# violation, are for closure.
+# The first full pass stops the detailed router after its first three
+# passes (iterations 0 to 2), each of which reroutes every net, and takes
+# the layout to GDS and sign-off with the violations that remain, so that
+# every class of violation is known. The first took 40 minutes on 14
+# threads in the partition, and the later passes, which rework only the
+# areas around a violation, are for closure.
 set route_iterations 2

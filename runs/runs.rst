@@ -192,6 +192,16 @@ views and is an estimate.
      - not run
      - not run
      - see record
+   * - T12
+     - ``5f9a167``
+     - top
+     - clock tree, tap buffers at the tap (not taken)
+     - −46.0
+     - −659.3
+     - −1.0
+     - not run
+     - not run
+     - see record
 
 The flow scripts of these runs are those of ``c3d8a0d``, apart from comment
 wording and the top's grid and macro scripts, which changed after T1. P3 was
@@ -205,5 +215,5 @@ clock-tree database. Records of the runs that decided something:
 ``partition_placement.rst``, ``partition_clock_tree.rst``,
 ``partition_route.rst``, ``top_placement.rst``, ``top_clock_tree.rst``,
 ``top_route.rst`` and ``mutants_slot_insert.rst``. T10 ran the clock-tree
-flow of ``096106f``. Pictures of P3 and T4
+flow of ``096106f``; T11 and T12 ran changes of it that were not taken. Pictures of P3 and T4
 are ``qeq_partition_placed.png`` and ``damselfly_qeq_placed.png``.

@@ -159,3 +159,43 @@ the register tree, which their load moves. The stage's tap report at the end:
    u_partition_1/clk                                              -324.2
    u_partition_2/clk                                              -473.9
    u_partition_3/clk                                              -410.1
+
+T11 and T12: the tap buffer at the tap
+--------------------------------------
+
+Two further runs on T9's placement and views tried a change of
+``flow/cts.tcl`` that was not taken into the flow: the tap buffer stood
+beside the tree cell whose net it joined, so that the long wire to the
+macro lay behind the buffer, and the last setup repair kept its buffers
+(``-skip_buffer_removal``). T12 also left ``repair_clock_nets`` out of the
+tap passes. Both ran in one build folder at the same time by mistake, so
+their logs mixed; the figures below are those that either run wrote alone.
+
+Each call of ``repair_clock_nets`` found 87 to 90 long wires and put 90 to
+103 buffers on them, call after call. A clock wire across a partition stays
+longer than the repair's limit (151 um) whatever the repair does, since no
+buffer can stand over a partition, so every call stacked one more buffer on
+the same wires: this, rather than the taps' load, is what moved T10's mean
+by about 30 ps a pass. Without those calls in the passes, T12's mean still
+rose from 745.5 ps to 799.3 ps after its first seven taps moved, and then
+held (795.6 ps after the third pass); its taps' own delays, now including
+the unbuffered wire to the macro, ranged from 54 to 270 ps and moved with
+the tap. T12 ended at setup −46.0 ps (TNS −659.3 ps), hold −1.0 ps and a
+mean of 853.0 ps, with the taps at:
+
+.. code-block:: text
+
+   u_history.u_memory.u_macro/clk                                 -108.6
+   u_ingress_fifo.g_bank[0].u_bank.u_macro/clk                     -58.1
+   u_ingress_fifo.g_bank[1].u_bank.u_macro/clk                     -29.2
+   u_partition_0/clk                                              -293.3
+   u_partition_1/clk                                              -402.5
+   u_partition_2/clk                                              -294.4
+   u_partition_3/clk                                              -392.4
+
+Neither run beat T9, so the flow keeps T9's stage. What the runs settle:
+the clock wires that cross a partition are to be buffered once and then
+left alone, and a tap chosen on the register tree does not reach a target
+300 to 450 ps before the registers' mean to within a quarter of the lead.
+The macros and partitions need branches of their own from the root, sized
+to their targets, balanced by hand.
