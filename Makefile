@@ -16,7 +16,7 @@ PLATFORM := flow/platform.tcl flow/common.tcl
 ABSTRACT := $(BUILD)/$(PARTITION)/abstract
 
 .PHONY: partition-synth partition-floorplan partition-gpl partition-place partition-abstract \
-        partition-cts partition-route partition-final top-synth top-floorplan top-place top-cts top-route top-final early pictures check-floorplan FORCE
+        partition-cts partition-route partition-final top-synth top-floorplan top-place top-cts top-route top-final early pictures pictures-final check-floorplan FORCE
 .SECONDARY:
 
 partition-synth: $(BUILD)/$(PARTITION)/1_synth.v
@@ -132,6 +132,12 @@ pictures: $(BUILD)/$(PARTITION)/pictures/3_place.png $(BUILD)/$(TOP)/pictures/3_
 $(BUILD)/%/pictures/3_place.png: $(BUILD)/%/3_place.odb
 	$(call run_openroad,5_pictures,flow/pictures.tcl)
 	klayout -zz -r flow/picture.py -rd folder=$(BUILD)/$*/pictures > $(LOG)/5_picture.log 2>&1
+
+# Routed layout pictures, from the final DEF
+pictures-final: $(BUILD)/$(PARTITION)/pictures/6_final.png
+$(BUILD)/%/pictures/6_final.png: $(BUILD)/%/6_final.odb $(BUILD)/%/pictures/3_place.png
+	cp $(BUILD)/$*/6_final.def $(BUILD)/$*/pictures/6_final.def
+	klayout -zz -r flow/picture.py -rd folder=$(BUILD)/$*/pictures -rd stage=6_final > $(LOG)/6_picture.log 2>&1
 
 # Floorplan and scan targets, as CI holds them after global placement
 check-floorplan: partition-gpl

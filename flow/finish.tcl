@@ -8,6 +8,22 @@ filler_placement $fill_cells
 global_connect
 check_placement -verbose
 
+# A net that bears a port's name without joining that port would be written
+# into the netlist as the port itself, a second driver on it. Synthesis
+# named the partition's constant-zero net after the tied-low scan_out[0],
+# and the port later moved to its output buffer's net, so the constant net
+# is renamed.
+set block [ord::get_db_block]
+foreach net [$block getNets] {
+  set name [$net getName]
+  set port [$block findBTerm $name]
+  if {$port ne "NULL" && [$port getNet] ne $net} {
+    set new "${name}_internal"
+    $net rename $new
+    puts "Net $name, which does not join port $name, renamed $new"
+  }
+}
+
 save_stage 6_final
 write_def $build/6_final.def
 write_verilog -remove_cells [concat $fill_cells $tap_cell] $build/6_final.v

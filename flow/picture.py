@@ -1,8 +1,18 @@
-"""Layout picture of a placed level, run as klayout -zz -r flow/picture.py -rd folder=DIR."""
+"""Layout picture of a level, run as klayout -zz -r flow/picture.py -rd folder=DIR [-rd stage=STAGE].
+
+The folder holds STAGE.def (3_place by default) and lefs.txt. A placed
+stage hides the vias and the supply straps' layers, so that the cells show;
+a routed stage (6_final) hides only the vias and the layers above M6, so
+that the signal wiring shows.
+"""
 
 import pya
 
 folder = folder  # noqa: F821  (set by klayout -rd)
+try:
+    stage = stage  # noqa: F821  (set by klayout -rd)
+except NameError:
+    stage = "3_place"
 options = pya.LoadLayoutOptions()
 config = options.lefdef_config
 with open(f"{folder}/lefs.txt") as handle:
@@ -11,11 +21,14 @@ config.read_lef_with_def = False
 options.lefdef_config = config
 
 view = pya.LayoutView()
-view.load_layout(f"{folder}/3_place.def", options, True)
+view.load_layout(f"{folder}/{stage}.def", options, True)
 view.max_hier()
 
 # Vias and the layers of the supply straps hide the cells, so they are left out
-hidden = ("V", "M5", "M6", "M7", "M8", "M9")
+if stage == "3_place":
+    hidden = ("V", "M5", "M6", "M7", "M8", "M9")
+else:
+    hidden = ("V", "M7", "M8", "M9")
 layer = view.begin_layers()
 while not layer.at_end():
     properties = layer.current()
@@ -30,4 +43,4 @@ width = 800 if box.width() >= box.height() else max(200, int(800 * box.width() /
 height = 800 if box.height() >= box.width() else max(200, int(800 * box.height() / box.width()))
 view.resize(width, height)
 view.zoom_fit()
-view.save_image(f"{folder}/3_place.png", width, height)
+view.save_image(f"{folder}/{stage}.png", width, height)
