@@ -76,3 +76,48 @@ min), with 23 to 26 GB of memory:
 P11's detailed routing went on into its second pass and was stopped there;
 no routed partition database exists yet. M2's end-of-line keep-out and
 shorts are still the largest classes.
+
+P12: the first routed partition
+-------------------------------
+
+P12 took P11's global-route database into detailed routing with the flow
+of ``9e4295b`` on 14 threads, stopped after the router's first three
+passes (iterations 0 to 2, each of which reroutes every net), and went on
+to the final database and GDS with the violations that remained.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - violations after it
+     - time
+   * - 1
+     - 30,338 (as in P11)
+     - 44 min
+   * - 2
+     - 11,433
+     - 71 min
+   * - 3
+     - 10,964
+     - 69 min
+
+With pin access and setup, the stage took 3 hours 4 minutes (34 hours of
+processor time), with 29 GB of memory and a peak of 34 GB. The wiring is
+607,100 um. After the third pass:
+
+.. code-block:: text
+
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6
+   Corner Spacing       0      0      0      0      0      1      0      0      0      0
+   CutSpcTbl            0      0      0      0    413      0    428      0    122      0
+   EOL                  0    271      0    260      0    306      0    158      0     27
+   Metal Spacing        5    217      0   1229      0    500      0    275      0     54
+   Recheck              3     48      0     53      0      7      0      0      0      0
+   Short                0    457     44    632     14    515     13    272     13     52
+   eolKeepOut           0   1236      0    869      0   1546      0    801      0    123
+
+The derating of each layer left less than half of P10's count after two
+passes (11,433 against 21,300). The third pass gained 4%, as P10's did, so
+the passes that rework only the areas around a violation come next.
+End-of-line keep-out (4,575), shorts (2,012) and metal spacing on M3
+(1,229) are the largest classes; the shorts on M2 to M5 alone make LVS fail.

@@ -112,6 +112,18 @@ views and is an estimate.
      - 0
      - 30,338 after the first pass
      - see record
+   * - P12
+     - ``ea477b5``
+     - partition
+     - P11's global route, three detailed-route passes, final layout, GDS
+       and sign-off (signed-off timing in this row)
+     - −52.7
+     - −2,102
+     - −16.7
+     - 0
+     - 10,964 from the router; 755 DRC markers and 313 LVS shorts at
+       sign-off
+     - 62,211 cells
    * - T3
      - ``5f9a167``
      - top
@@ -210,10 +222,13 @@ figures to the picosecond and the cell. T2 is the top on the same flow, with
 the caps' reset registers kept apart in synthesis. P4 ran the
 clock-tree flow of ``e8f9ffb`` and P10 that of ``e97a786``; P10's global and
 detailed route ran the flow of ``3e6ae6b``, and P11 and T9 that of
-``74279a2``. T5 to T9 time the partitions from views written from P10's
+``74279a2``; P12's detailed route ran that of ``9e4295b``, and its
+final stage and sign-off that of ``f5b5db3``. T5 to T9 time the partitions from views written from P10's
 clock-tree database. Records of the runs that decided something:
 ``partition_placement.rst``, ``partition_clock_tree.rst``,
 ``partition_route.rst``, ``top_placement.rst``, ``top_clock_tree.rst``,
-``top_route.rst`` and ``mutants_slot_insert.rst``. T10 ran the clock-tree
+``top_route.rst``, ``partition_signoff.rst`` and
+``mutants_slot_insert.rst``. T10 ran the clock-tree
 flow of ``096106f``; T11 and T12 ran changes of it that were not taken. Pictures of P3 and T4
-are ``qeq_partition_placed.png`` and ``damselfly_qeq_placed.png``.
+are ``qeq_partition_placed.png`` and ``damselfly_qeq_placed.png``, and of
+the routed P12 ``qeq_partition_routed.png``.

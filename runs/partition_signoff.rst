@@ -1,0 +1,73 @@
+Partition sign-off
+==================
+
+``signoff run signoff/qeq_partition.toml -j 9 --record`` on run P12's final
+database and GDS (flow of ``f5b5db3``, three detailed-route passes), both
+modes, slow, typical and fast corners, with extracted parasitics. It took
+37 minutes and ended:
+
+.. code-block:: text
+
+   SIGNOFF FAIL qeq_partition (not signed off): 22 passed; failed: drc, lvs,
+   electrical; open: routing, slack; not applicable: frozen, antenna,
+   rebuilt, levels, goals, faults, record
+
+A first run on the same layout before ``f5b5db3`` also failed structure,
+equivalence and the RTL check. Synthesis had named the constant-zero net
+after the tied-low ``scan_out[0]``, and once the port had moved to its
+output buffer's net, the netlist writer gave the port that net as a second
+driver. The final stage now renames such a net, and the three checks pass.
+
+What fails, with the figures of the run:
+
+.. code-block:: text
+
+   lvs         313 shorts: clk to clknet_0_clk, VDD to VSS to _00274_ to
+               _00371_, ... (the router's unresolved shorts)
+   drc         755 markers in 11 judged rules, on 72 of the die's 360
+               windows: M4.S.2 249, M5.S.2 116, M4.AUX.3 114,
+               V4.S.1-2-3 105, M4.S.1 94, V5.S.1-2-3 39, M6.S.2 20,
+               V3.S.2 8, M5.AUX.3 6, V3.S.1 2, V3.W.1 2; a further 33,124
+               markers lie in 14 rules that stock blocks break too
+   electrical  slew: 159 pins over 0.32 ns at SS, worst 0.761 ns
+               (u_update.sums[162] SI); 135 at TT and FF
+   slack       setup/func/SS  -52.7 ps, 89 of 21,226 endpoints, TNS -2.10 ns
+                              (u_update.sums[165] to u_update.sums[59])
+               hold/func/FF   -16.7 ps, 51 endpoints
+               hold/func/TT   -11.2 ps, 14 endpoints
+               hold/func/SS    -1.5 ps, 1 endpoint
+               (shift mode: the same hold figures)
+   routing     the router's report: 30 of 34 items fail, as in P12's
+               10,964 violations
+
+What passes: size, structure, design, placement, bench, crossings,
+coverage, equivalence, grid, parasitics, corners, power (57.6 mW, an
+estimate on the SRAMs' stated powers), exceptions, constraints, clocks,
+SDC, IR drop (static), macros, gate-level simulation, the RTL check and
+mutants. The figures line that ``--record`` wrote is in ``signoff.csv``.
+
+The first DRC markers that the report names lie around (130, 95) um, in
+the update unit between the lane columns, and so do several of the
+router's. The worst setup path runs between the update unit's partial
+sums, and the worst hold paths end on scan inputs of the lane banks. The project's own checks
+on the same final netlist:
+
+.. code-block:: text
+
+   scripts/scan_shift.py qeq_partition
+   chain expected measured inverting measured  result
+       0     1249     1249         1        1  pass
+       ... chains 1 to 7 alike, 1,249 or 1,250 cells each
+   no SRAM enabled in any of the 1450 shift cycles
+   PASS
+
+   scripts/four_state_reset.py --netlist build/qeq_partition/6_final.v
+   idle     pt_valid  299 cycles, 0 unknown    pass
+   idle     rv_valid  299 cycles, 0 unknown    pass
+   traffic  pt_valid  153 cycles, 0 unknown    pass
+   traffic  rv_valid  153 cycles, 0 unknown    pass
+
+   scripts/targets.py qeq_partition
+   utilization at the floorplan  53.0%   54% +/- 2    pass
+   utilization at 6_final        60.6%   none         info
+   slvt_share                    1.7% (1085 of 62211 cells)   pass

@@ -22,17 +22,25 @@ test plan in `doc/verification.rst`.
 
 The design is not signed off. The RTL is frozen at `5f9a167`; the RTL, the
 bench and the model agree bit for bit, and both levels meet the placement
-timing target. Both levels have clock trees (partition run P10, top run T9,
-hold met in the flow at the top). Neither level has a detailed-routed
-layout yet: the partition's detailed routing of P10 was stopped after three
-passes at 20,737 violations and 4 hours 20 minutes. A global route with
-each layer derated on its own (P11) left a third fewer violations after the
-first detailed pass (30,338 against 46,524), and its detailed routing was
-stopped in the second pass. No level has reached GDS or `signoff run` on a layout, so routing,
-DRC, LVS, IR drop, power, signed-off timing, flat timing and the scan-shift
-and four-state runs on final netlists are still open. Figures below are the
-flow's own unless named otherwise; all rest on the SRAMs' typical-only
-timing views and are estimates.
+timing target. The partition has a routed layout and a GDS (run P12), and
+`signoff run` has judged it in both modes: it fails, as a first pass was
+expected to. Its detailed routing stopped after the router's three
+rip-up-all passes, at 10,964 violations, and those leave 313 shorts for LVS
+and 755 DRC markers; signed-off setup is −52.7 ps and hold −16.7 ps at FF,
+and 159 pins are over the slew limit. Structure, equivalence, the RTL
+check, power, IR drop, the grid, gate-level simulation, mutants and the
+constraint checks pass on it (`runs/partition_signoff.rst`). The scan-shift and four-state runs pass on its
+final netlist. The top has its clock tree (T9 stays the best of T9 to T12)
+but no global route without overflow: the global router had blocked M7, the
+only layer over the partitions, and with that fixed the channels still need
+about twice their east-west tracks. So the top has no layout, no GDS and no
+sign-off run, and flat timing has not run. Figures below are the flow's own
+unless named otherwise; all rest on the SRAMs' typical-only timing views
+and are estimates.
+
+![routed partition](runs/qeq_partition_routed.png)
+
+The routed partition (run P12), M1 to M6 without vias.
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -43,34 +51,42 @@ timing views and are estimates.
 | top placed timing at SS | WNS ≥ −56 ps | −9.5 ps, TNS −46.8 ps | run T4, RTL `5f9a167`, flow `e97a786` |
 | partition after the clock tree, SS setup and FF hold | 0 | +3.3 ps setup, −2.7 ps hold | run P10, flow `e97a786` |
 | partition global route | no overflow | 0 overflow; setup −9.8 ps, hold −17.5 ps after the last reroute | run P11, flow `74279a2` |
-| partition detailed route | 0 violations | 20,737 after three passes (P10, flow `3e6ae6b`); 30,338 after the first pass against P10's 46,524 (P11, flow `74279a2`); both stopped (open) | runs P10 and P11 |
+| partition detailed route | 0 violations | 10,964 after the router's three rip-up-all passes (open) | run P12, flow `9e4295b` |
 | top after the clock tree, SS setup and FF hold | 0 | −4.3 ps setup, +3.0 ps hold | run T9, flow `74279a2` |
-| top global route | no overflow | still in overflow passes when stopped (open) | run T9, flow `74279a2` |
-| SRAM clock lead over the registers' mean arrival | about 40 ps | 18.9 to 43.6 ps in the partition (P10); 17 to 48 ps late at the top (T9, open) | `4_cts_sram_clocks.txt` |
-| partition utilization | 54% at the floorplan | 53.0% at the floorplan, 60.3% after the clock tree | `scripts/targets.py`, run P10 |
+| top global route | no overflow | 509,813 after eight passes with M7 opened over the partitions (test on T9's tree, no pin access); the stage has not run (open) | `runs/top_route.rst`, flow `9e4295b` |
+| SRAM clock lead over the registers' mean arrival | about 40 ps | 18.9 to 43.6 ps in the partition (P10); 17 to 48 ps late at the top (T9), no better in T10 to T12 (open) | `4_cts_sram_clocks.txt` |
+| partition utilization | 54% at the floorplan | 53.0% at the floorplan, 60.6% in the final layout | `scripts/targets.py`, run P12 |
 | channel width | at most 12 um | 11.88 um | `scripts/targets.py`, run T4 |
-| SLVT share | at most 32% of cells | 1.6% partition, 0.5% top | `scripts/targets.py`, runs P10 and T4 |
+| SLVT share | at most 32% of cells | 1.7% partition (1,085 of 62,211, P12), 0.5% top (T4) | `scripts/targets.py`, runs P12 and T4 |
 | partition size, synthesized | 75,000 (1.5 × 50,000) | 49,754 cells | `make partition-synth`, RTL `ea477b5` |
 | top size, synthesized, buffers aside | 45,000 (1.5 × 30,000) | 50,736 (open) | `make top-synth`, RTL `5f9a167` |
 | coverage, lines and branches | 90% | 98.9% and 98.3% | signoff coverage in CI, RTL `5f9a167` |
 | partition coverage, lines and branches | 90% | 99.0% and 98.3% | signoff coverage of `qeq_partition` in CI |
 | mutants caught, all and control | 85% and 70% | 96.7% (29 of 30) and 85% (17 of 20) | signoff mutants in CI, RTL `5f9a167` |
-| routing, DRC, LVS, IR drop, power, signed-off timing, flat timing, scan shift and four-state on final netlists | as specified | not run: no final layout yet | |
+| partition sign-off, both modes | SIGNOFF PASS | SIGNOFF FAIL: failed drc, lvs, electrical; open routing, slack; 22 groups pass | `signoff run` at `f5b5db3`, run P12, `runs/partition_signoff.rst` |
+| partition signed-off timing | 0 | setup −52.7 ps at SS (89 endpoints), hold −16.7 ps at FF (51 endpoints) | `signoff run`, run P12 |
+| partition power and IR drop | as specified | 57.6 mW; IR drop passes (estimate, SRAM powers as specified) | `signoff run`, run P12 |
+| scan shift through every chain, partition | all chains, no SRAM enabled | 8 of 8 chains, 1,249 to 1,250 cells each; no SRAM enabled in 1,450 shift cycles | `scripts/scan_shift.py`, run P12 |
+| four-state reset, partition | no control output unknown | 4 passed, 0 failed | `scripts/four_state_reset.py --netlist`, run P12 |
+| top layout, sign-off, flat timing, scan shift and four-state on the top's final netlist | as specified | not run: no routed top (open) | |
 
 Open items, each in `signoff/pending` where sign-off judges it:
 
-- Detailed routing of both levels, GDS and sign-off, with flat timing,
-  scan shift and the four-state run on the final netlists. On this machine
-  a partition's detailed routing takes 25 to 29 GB, so the two levels route
-  one after the other.
-- The top's global route over the partitions has M7 alone, and its channels
-  are 11.88 um high; with the layers derated as in the partition it was
-  still in overflow passes when stopped.
-- The top's taps: the SRAM clocks arrive 17 to 48 ps after its registers
-  and the partitions' clock pins up to 88 ps off their target. The stage now
-  judges the taps again against the moved mean; it has not run yet.
-- `repair_design` crashes on global-route parasitics (signal 11), so slew
-  and capacitance are repaired only up to the clock tree.
+- The partition's routing: the router's later passes, which rework only
+  the areas around a violation, have not run on P12's 10,964 violations;
+  its shorts are LVS's 313, and its DRC misses and signed-off timing follow
+  from the same layout. Slew and capacitance are not repaired after the
+  clock tree, because `repair_design` crashes on global-route parasitics
+  (signal 11): 159 pins are over the slew limit.
+- The top's routing: with M7 opened over the partitions (`route_ceiling_layer`)
+  the global route still overflows, in the channels, where the channel
+  logic, about 1,600 to 2,200 hold buffers each and the buses need about
+  twice the 560 east-west tracks. Taps that bring the partitions' clock pins
+  to their target, and partition pins placed over the logic they meet, are
+  the next steps (`runs/top_route.rst`).
+- The top's taps: judging them again on the register tree did not converge
+  (T10 to T12, `runs/top_clock_tree.rst`); the macros and partitions need
+  clock branches of their own from the root. T9 stays the best tree.
 - The top synthesizes to 50,736 logic cells against the 45,000 that the
   size check allows. The planned sizes in the specification follow the
   synthesized design (about 255,000 cells in all, against the first plan's
@@ -82,10 +98,15 @@ Open items, each in `signoff/pending` where sign-off judges it:
 - The scan chains of partition 0 end at the top's `scan_out` port, so in
   functional mode the two 600 ps budgets leave the top's wire no time. The
   flat timing script judges those paths by flat slack alone.
-- `make signoff` has not run end to end; its time is not yet known. Measured
-  stages: partition placement about 12 minutes on 4 cores, top placement 11
-  minutes on 6, the top's clock tree 40 to 45 minutes on 4 to 6, the
-  partition's global-route stage 42 to 84 minutes on 6.
+- `make signoff` has not run end to end, since the top does not route; its
+  time is not yet known. Measured stages: partition placement about 12
+  minutes on 4 cores, the partition's global-route stage 42 to 84 minutes
+  on 6, its detailed route (three passes) 3 hours 4 minutes on 14 threads
+  with 29 to 34 GB of memory, its final stage and GDS 2 minutes, its three
+  timing views 4 minutes, and its `signoff run` about 35 minutes on 9 cores;
+  top placement 11 minutes on 6, the top's clock tree 40 to 60 minutes on 2
+  to 6. On this machine the two levels can only detail-route one after the
+  other, because of memory.
 
 ## Layout
 
@@ -117,6 +138,7 @@ requires: only its SIGNOFF PASS counts as signed off.
     make partition-abstract   # its LEF, and Liberty at SS, TT and FF, one session each
     make top-place            # the top on its strip
     make top-final            # the top through routing to GDS
+    make pictures-final       # picture of the routed partition
     make check-floorplan      # floorplan and scan targets of the partition
     make early                # signoff --early on both placed levels
     make signoff              # both levels to GDS, signoff and the own checks
