@@ -71,3 +71,30 @@ on the same final netlist:
    utilization at the floorplan  53.0%   54% +/- 2    pass
    utilization at 6_final        60.6%   none         info
    slvt_share                    1.7% (1085 of 62211 cells)   pass
+
+Flat timing, an estimate
+------------------------
+
+``scripts/flat_timing.py --top-odb <T9's clock-tree database>
+--partition-odb build/qeq_partition/6_final.odb`` timed the top of run T9
+flat with P12's final partition netlist in each of the four places, both
+with placement-estimated parasitics, since the top has no routed layout
+(6 minutes, FAIL):
+
+.. code-block:: text
+
+   corner check      WNS ps       TNS ps
+   SS     setup       -54.5      -2993.8
+   SS     hold       -114.0     -84387.2
+   FF     hold       -167.4    -246752.3
+   mean clock arrival 873.6 ps at SS and 624.9 ps at FF
+
+Setup across the boundaries fits the budgets but on three edges, one path
+each (partition 2's ``rst_n``: the top's part 683.4 ps against its 600, at a
+flat slack of +54.8 ps). Hold fails on 10 of the 16 edges at SS, up to
+−114.0 ps flat (partition 2's south outputs); on partition 0's north inputs
+the partition's part of all 115 paths is below 0, down to −62.4 ps. T9's tree was
+balanced against the partition's clock-tree views and its taps lie up to
+137 ps off their targets, so these hold figures say more about the top's
+taps than about the partition; they are the figures the top's tree has to
+be built against next, on the routed partition's views.

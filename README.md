@@ -34,7 +34,8 @@ final netlist. The top has its clock tree (T9 stays the best of T9 to T12)
 but no global route without overflow: the global router had blocked M7, the
 only layer over the partitions, and with that fixed the channels still need
 about twice their east-west tracks. So the top has no layout, no GDS and no
-sign-off run, and flat timing has not run. Figures below are the flow's own
+sign-off run; flat timing has run only as an estimate, on T9's placed
+tree. Figures below are the flow's own
 unless named otherwise; all rest on the SRAMs' typical-only timing views
 and are estimates.
 
@@ -68,7 +69,8 @@ The routed partition (run P12), M1 to M6 without vias.
 | partition power and IR drop | as specified | 57.6 mW; IR drop passes (estimate, SRAM powers as specified) | `signoff run`, run P12 |
 | scan shift through every chain, partition | all chains, no SRAM enabled | 8 of 8 chains, 1,249 to 1,250 cells each; no SRAM enabled in 1,450 shift cycles | `scripts/scan_shift.py`, run P12 |
 | four-state reset, partition | no control output unknown | 4 passed, 0 failed | `scripts/four_state_reset.py --netlist`, run P12 |
-| top layout, sign-off, flat timing, scan shift and four-state on the top's final netlist | as specified | not run: no routed top (open) | |
+| flat timing, both levels | 0, and each crossing path within its budget | estimate only: setup −54.5 ps, hold −114.0 ps at SS and −167.4 ps at FF; 10 of 16 edges fail hold at SS (open) | `scripts/flat_timing.py` on T9's tree and P12's final partition, placement parasitics, `runs/partition_signoff.rst` |
+| top layout, sign-off, scan shift and four-state on the top's final netlist | as specified | not run: no routed top (open) | |
 
 Open items, each in `signoff/pending` where sign-off judges it:
 
