@@ -23,21 +23,21 @@ test plan in `doc/verification.rst`.
 The design is not signed off. The RTL is frozen at `5f9a167`; the RTL, the
 bench and the model agree bit for bit, and both levels meet the placement
 timing target. The partition has a routed layout and a GDS (run P12), and
-`signoff run` has judged it in both modes: it fails, as a first pass was
-expected to. Its detailed routing stopped after the router's three
-rip-up-all passes, at 10,964 violations, and those leave 313 shorts for LVS
-and 755 DRC markers; signed-off setup is −52.7 ps and hold −16.7 ps at FF,
-and 159 pins are over the slew limit. Structure, equivalence, the RTL
-check, power, IR drop, the grid, gate-level simulation, mutants and the
-constraint checks pass on it (`runs/partition_signoff.rst`). The scan-shift and four-state runs pass on its
-final netlist. The top has its clock tree (T9 stays the best of T9 to T12)
-but no global route without overflow: the global router had blocked M7, the
-only layer over the partitions, and with that fixed the channels still need
-about twice their east-west tracks. So the top has no layout, no GDS and no
-sign-off run; flat timing has run only as an estimate, on T9's placed
-tree. Figures below are the flow's own
-unless named otherwise; all rest on the SRAMs' typical-only timing views
-and are estimates.
+`signoff run` has judged it in both modes: it fails. Its detailed routing
+stopped after the router's three rip-up-all passes, at 10,964 violations,
+and those leave 313 shorts for LVS and 755 DRC markers; signed-off setup is
+−52.7 ps and hold −16.7 ps at FF, and 159 pins are over the slew limit.
+Structure, equivalence, the RTL check, power, IR drop, the grid, gate-level
+simulation, mutants and the constraint checks pass on it
+(`runs/partition_signoff.rst`). The scan-shift and four-state runs pass on
+its final netlist. The top has its clock tree (T9 stays the best of T9 to
+T12) but no global route without overflow: the global router had blocked M7,
+the only layer over the partitions, and with that fixed the channels still
+need about twice their east-west tracks. So the top has no layout, no GDS
+and no sign-off run; flat timing has run only as an estimate, on T9's
+clock-tree database. Figures below are the flow's own unless named
+otherwise; all rest on the SRAMs' typical-only timing views and are
+estimates.
 
 ![routed partition](runs/qeq_partition_routed.png)
 
