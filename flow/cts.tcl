@@ -206,9 +206,10 @@ detailed_placement -max_displacement $clock_displacement
 # lay 74 ps before that of the tree as built in the top's run T8. A moved
 # tap loads the net it joins, with its buffer and its wire, and the
 # registers below that net arrive later: in the top's run T9 the mean rose
-# by 32 ps after seven taps had moved once. The taps are therefore judged
-# again against the new mean, up to three times.
-for {set pass 1} {$pass <= 3} {incr pass} {
+# by 32 ps after seven taps had moved once. The settings say how many times
+# the taps are judged (tap_passes): judged again against the new mean, the
+# top's mean rose further at every pass (run T10).
+for {set pass 1} {$pass <= $tap_passes} {incr pass} {
   estimate_parasitics -placement
   set mean [mean_clock_arrival clk ss]
   set moved 0

@@ -124,6 +124,10 @@ set min_clock_layer M4
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_root_buffer BUFx12_ASAP7_75t_L
 set sram_clock_lead_ps 40
+# The taps are judged once. Judged again up to three times against the new
+# mean, the top's mean arrival rose from 758 to 839 ps and hold ended at
+# -34.6 ps (run T10, against +3.0 ps in run T9).
+set tap_passes 1
 set sram_clock_buffer BUFx8_ASAP7_75t_L
 # A tap arrives about 65 ps before the SRAM pin behind its buffer
 set sram_buffer_delay_ps 65
@@ -148,10 +152,19 @@ set route_ceiling_layer M8
 # quarter on every layer the top's global route was still in overflow
 # passes after half an hour.
 set route_adjustment {M2 0.4 M3 0.3 M4 0.1 M5 0.05 M6 0.05 M7 0.05}
-# The first full pass stops the detailed router after its first three
-# passes (iterations 0 to 2), each of which reroutes every net, and takes
-# the layout to GDS and sign-off with the violations that remain, so that
-# every class of violation is known. The first took 40 minutes on 14
-# threads in the partition, and the later passes, which rework only the
-# areas around a violation, are for closure.
-set route_iterations 2
+# The channels need about twice their east-west tracks (runs/top_route.rst),
+# so the first full pass hands the global routes on with their overflow,
+# after the eight overflow passes that took it from 1,467,054 to 509,813 on
+# T9's tree in 31 minutes. The clock nets lose their non-default rule first,
+# since the router drops it one net at a time while overflow remains and
+# starts its passes again after each. No repair runs on these routes.
+set route_allow_congestion 1
+set route_congestion_iterations 8
+set route_clock_ndr 0
+set route_repair 0
+# The detailed router stops after its first pass (iteration 0), which
+# routes every net along its guides, and the layout goes to GDS and
+# sign-off with the violations that remain, so that every class of
+# violation is known. Passes that reroute or rework nets wait until the
+# channels fit their nets.
+set route_iterations 0

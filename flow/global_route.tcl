@@ -22,29 +22,55 @@ set_propagated_clock [all_clocks]
 
 set reports $build/reports
 file mkdir $reports
+
+# A level whose global route cannot yet be made free of overflow hands its
+# routes on with the overflow left in them (route_allow_congestion), after a
+# fixed number of overflow passes. The router would otherwise drop the
+# clock tree's non-default rule from one net at a time, and start its
+# overflow passes again after each, so such a level takes the rule off
+# every clock net first (route_clock_ndr 0).
+set grt_args {}
+if {[info exists route_allow_congestion] && $route_allow_congestion} {
+  lappend grt_args -allow_congestion -congestion_iterations $route_congestion_iterations
+}
+if {[info exists route_clock_ndr] && !$route_clock_ndr} {
+  set dropped 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      $net setNonDefaultRule NULL
+      incr dropped
+    }
+  }
+  puts "Non-default rule taken off $dropped nets"
+}
 pin_access
-global_route -congestion_report_file $reports/5_1_congestion.rpt -verbose
+global_route -congestion_report_file $reports/5_1_congestion.rpt -verbose {*}$grt_args
 
 # Repair on global-route parasitics
-# Each repair is legalized and its nets rerouted incrementally. Slew and
-# capacitance are not repaired again here, because repair_design crashes in
-# its early sizing round on these parasitics (signal 11 in
-# ensureWireParasitic). Setup is repaired again after the hold buffers,
-# which cost 190 ps of setup at this stage when left alone.
-estimate_parasitics -global_routing
-repair_timing -setup -setup_margin $setup_margin_ps -max_passes $repair_passes
-repair_hold
-global_route -start_incremental
-join_fences
-detailed_placement -max_displacement $hold_displacement
-global_route -end_incremental -congestion_report_file $reports/5_1_congestion_hold.rpt
+# A level routed with overflow skips it (route_repair 0): its global routes
+# detour around the overflow, and repair would size cells for wires that
+# detailed routing does not draw.
+if {![info exists route_repair] || $route_repair} {
+  # Each repair is legalized and its nets rerouted incrementally. Slew and
+  # capacitance are not repaired again here, because repair_design crashes in
+  # its early sizing round on these parasitics (signal 11 in
+  # ensureWireParasitic). Setup is repaired again after the hold buffers,
+  # which cost 190 ps of setup at this stage when left alone.
+  estimate_parasitics -global_routing
+  repair_timing -setup -setup_margin $setup_margin_ps -max_passes $repair_passes
+  repair_hold
+  global_route -start_incremental
+  join_fences
+  detailed_placement -max_displacement $hold_displacement
+  global_route -end_incremental -congestion_report_file $reports/5_1_congestion_hold.rpt
 
-estimate_parasitics -global_routing
-repair_timing -setup -setup_margin $setup_margin_ps -max_passes $repair_passes
-global_route -start_incremental
-join_fences
-detailed_placement -max_displacement $hold_displacement
-global_route -end_incremental -congestion_report_file $reports/5_1_congestion_timing.rpt
+  estimate_parasitics -global_routing
+  repair_timing -setup -setup_margin $setup_margin_ps -max_passes $repair_passes
+  global_route -start_incremental
+  join_fences
+  detailed_placement -max_displacement $hold_displacement
+  global_route -end_incremental -congestion_report_file $reports/5_1_congestion_timing.rpt
+}
 
 save_stage 5_1_grt
 
