@@ -214,6 +214,16 @@ views and is an estimate.
      - not run
      - not run
      - see record
+   * - T13
+     - ``5f9a167``
+     - top
+     - global route with its overflow handed on (T9's tree)
+     - −638.4 on detour routes
+     - −49,216
+     - −298.7
+     - 509,138
+     - not run
+     - see record
 
 The flow scripts of these runs are those of ``c3d8a0d``, apart from comment
 wording and the top's grid and macro scripts, which changed after T1. P3 was
@@ -229,6 +239,7 @@ clock-tree database. Records of the runs that decided something:
 ``partition_route.rst``, ``top_placement.rst``, ``top_clock_tree.rst``,
 ``top_route.rst``, ``partition_signoff.rst`` and
 ``mutants_slot_insert.rst``. T10 ran the clock-tree
-flow of ``096106f``; T11 and T12 ran changes of it that were not taken. Pictures of P3 and T4
+flow of ``096106f``; T11 and T12 ran changes of it that were not taken. T13
+ran the global-route stage of ``701e248`` on T9's clock-tree database. Pictures of P3 and T4
 are ``qeq_partition_placed.png`` and ``damselfly_qeq_placed.png``, and of
 the routed P12 ``qeq_partition_routed.png``.

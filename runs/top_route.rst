@@ -97,3 +97,34 @@ wire there: taps that bring the partitions' clock pins to their target (in
 T9 they lay 88 ps early to 75 ps late, which is where the channels' hold
 buffers come from), and partition pins placed over the stage logic they meet,
 at the same x on each partition so that crossing nets run straight on M7.
+
+T13: the stage with its overflow handed on
+------------------------------------------
+
+T13 runs the committed global-route stage (flow of ``701e248``, 8 threads)
+on T9's clock-tree database, against the final views of P12. The top's
+settings now let the stage hand its routes on with the overflow left in
+them, after eight overflow passes, with the clock tree's non-default rule
+taken off every clock net first and no repair on the detour routes. The
+detailed route that follows stops after its first pass, so that the top
+reaches GDS and sign-off with every class of violation in view.
+
+The stage ran through: the rule came off 17 clock nets, pin access and the
+eight passes took 41.6 minutes (26.2 of them in the router) and 4.1 GB, and
+it saved ``5_1_grt.odb``. The overflow is that of the earlier test, so the
+channels still hold it:
+
+.. code-block:: text
+
+   Layer   Resource   Demand    Usage   Max H / Max V / Total Overflow
+   M2        623414   275675   44.22%     29 /  1 /  40282
+   M5        965724   326037   33.76%      2 / 10 / 108731
+   M6        794377   308219   38.80%     23 /  1 / 127977
+   M7       1825943  1121082   61.40%      2 /  8 / 131270
+   Total    6064234  2828751   46.65%     83 / 31 / 509138
+
+On the global routes' parasitics, which carry the detours, the stage reads
+setup at −638.4 ps (TNS −49.2 ns) and hold at −298.7 ps. Neither is a
+timing figure of the layout, since the detours are not what detailed
+routing will draw. The detailed route, the GDS and the top's sign-off have
+not run yet.

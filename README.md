@@ -33,8 +33,11 @@ simulation, mutants and the constraint checks pass on it
 its final netlist. The top has its clock tree (T9 stays the best of T9 to
 T12) but no global route without overflow: the global router had blocked M7,
 the only layer over the partitions, and with that fixed the channels still
-need about twice their east-west tracks. So the top has no layout, no GDS
-and no sign-off run; flat timing has run only as an estimate, on T9's
+need about twice their east-west tracks. The global-route stage now hands
+the top's routes on with that overflow (509,138 in run T13, flow
+`701e248`), so that the top can go on to a detailed route, a GDS and
+sign-off with every violation in view; that run has not gone past global
+route. So the top has no layout, no GDS and no sign-off run; flat timing has run only as an estimate, on T9's
 clock-tree database. Figures below are the flow's own unless named
 otherwise; all rest on the SRAMs' typical-only timing views and are
 estimates.
@@ -54,7 +57,7 @@ The routed partition (run P12), M1 to M6 without vias.
 | partition global route | no overflow | 0 overflow; setup −9.8 ps, hold −17.5 ps after the last reroute | run P11, flow `74279a2` |
 | partition detailed route | 0 violations | 10,964 after the router's three rip-up-all passes (open) | run P12, flow `9e4295b` |
 | top after the clock tree, SS setup and FF hold | 0 | −4.3 ps setup, +3.0 ps hold | run T9, flow `74279a2` |
-| top global route | no overflow | 509,813 after eight passes with M7 opened over the partitions (test on T9's tree, no pin access); the stage has not run (open) | `runs/top_route.rst`, flow `9e4295b` |
+| top global route | no overflow | 509,138 after eight passes, handed on with its overflow (open) | run T13 on T9's tree, flow `701e248`, `runs/top_route.rst` |
 | SRAM clock lead over the registers' mean arrival | about 40 ps | 18.9 to 43.6 ps in the partition (P10); 17 to 48 ps late at the top (T9), no better in T10 to T12 (open) | `4_cts_sram_clocks.txt` |
 | partition utilization | 54% at the floorplan | 53.0% at the floorplan, 60.6% in the final layout | `scripts/targets.py`, run P12 |
 | channel width | at most 12 um | 11.88 um | `scripts/targets.py`, run T4 |
@@ -81,11 +84,13 @@ Open items, each in `signoff/pending` where sign-off judges it:
   clock tree, because `repair_design` crashes on global-route parasitics
   (signal 11): 159 pins are over the slew limit.
 - The top's routing: with M7 opened over the partitions (`route_ceiling_layer`)
-  the global route still overflows, in the channels, where the channel
+  the global route still overflows (509,138 in T13), in the channels, where the channel
   logic, about 1,600 to 2,200 hold buffers each and the buses need about
   twice the 560 east-west tracks. Taps that bring the partitions' clock pins
   to their target, and partition pins placed over the logic they meet, are
-  the next steps (`runs/top_route.rst`).
+  the next steps (`runs/top_route.rst`). T13's global route goes on to a
+  first detailed-route pass, GDS and sign-off as it stands, to show every
+  class of violation; that has not run yet.
 - The top's taps: judging them again on the register tree did not converge
   (T10 to T12, `runs/top_clock_tree.rst`); the macros and partitions need
   clock branches of their own from the root. T9 stays the best tree.
