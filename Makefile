@@ -15,7 +15,7 @@ rtl_of = $(shell python3 -c "import json; print(' '.join(json.load(open('designs
 PLATFORM := flow/platform.tcl flow/common.tcl
 ABSTRACT := $(BUILD)/$(PARTITION)/abstract
 
-.PHONY: partition-synth partition-floorplan partition-gpl partition-place partition-abstract \
+.PHONY: partition-synth partition-floorplan partition-gpl partition-place partition-abstract partition-abstract-early \
         partition-cts partition-route partition-final top-synth top-floorplan top-place top-cts top-route top-final early pictures pictures-final check-floorplan FORCE
 .SECONDARY:
 
@@ -123,6 +123,15 @@ $(BUILD)/%/abstract/views.ok: $(BUILD)/%/stamps/abstract
 	@touch $@
 $(ABSTRACT)/$(PARTITION).lef $(ABSTRACT)/$(PARTITION)_ss.lib $(ABSTRACT)/$(PARTITION)_tt.lib \
   $(ABSTRACT)/$(PARTITION)_ff.lib: $(ABSTRACT)/views.ok
+# Early views from the partition's clock tree, on estimated wires, for a
+# top that starts while the partition routes (PARTITION_VIEWS in the top's
+# settings); the final views replace them before the top's detailed route.
+partition-abstract-early: $(BUILD)/$(PARTITION)/abstract_4_cts/views.ok
+$(BUILD)/%/abstract_4_cts/views.ok: $(BUILD)/%/4_cts.odb
+	$(call run_openroad,4_abstract_early_ss,flow/abstract.tcl,CORNER=ss ABSTRACT_STAGE=4_cts)
+	$(call run_openroad,4_abstract_early_tt,flow/abstract.tcl,CORNER=tt ABSTRACT_STAGE=4_cts)
+	$(call run_openroad,4_abstract_early_ff,flow/abstract.tcl,CORNER=ff ABSTRACT_STAGE=4_cts)
+	@touch $@
 $(BUILD)/$(TOP)/stamps/floorplan: $(ABSTRACT)/$(PARTITION).lef $(ABSTRACT)/$(PARTITION)_ss.lib
 $(BUILD)/$(TOP)/stamps/gpl: $(BUILD)/$(PARTITION)/3_gpl.odb
 $(BUILD)/$(TOP)/stamps/place: $(ABSTRACT)/$(PARTITION)_ss.lib

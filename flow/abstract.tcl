@@ -2,18 +2,43 @@
 
 source flow/common.tcl
 set corner $::env(CORNER)
-set views $build/abstract
+# The views come from the final layout. ABSTRACT_STAGE names an earlier
+# stage instead (3_place, 4_cts or 5_1_grt), written to a folder of its own, so that
+# the top can be placed and its tree built while the partition routes. Such
+# views rest on estimated wires and are replaced by the final ones before
+# the top's detailed route and sign-off.
+if {[info exists ::env(ABSTRACT_STAGE)]} {
+  set stage $::env(ABSTRACT_STAGE)
+} else {
+  set stage 6_final
+}
+if {$stage eq "6_final"} {
+  set views $build/abstract
+} else {
+  set views $build/abstract_$stage
+}
 file mkdir $views
 
 # One corner a session, so the model takes that corner's clock-to-output
-# The routed layout is extracted with the platform's rules.
-load_database 6_final $corner
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $rcx_rules
+# The routed layout is extracted with the platform's rules; an earlier
+# stage's wires are estimated, the clock's on M5 as the tree was built.
+load_database $stage $corner
+if {$stage eq "6_final"} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $rcx_rules
+} else {
+  source $rc_file
+  set_wire_rc -clock -layer M5
+}
 set ::abstract_view 1
 set ::clock_tree_built 1
 read_sdc_strict $sdc_files(func)
 set_propagated_clock [all_clocks]
+if {$stage eq "5_1_grt"} {
+  estimate_parasitics -global_routing
+} elseif {$stage ne "6_final"} {
+  estimate_parasitics -placement
+}
 write_timing_model -library_name ${top_module}_$corner -cell_name $top_module $views/${top_module}_$corner.lib
 
 if {$corner ne "ss"} {

@@ -4,7 +4,14 @@
 # The partition is a black box here, timed and placed from its own abstract.
 set top_module damselfly_qeq
 set rtl_files [design_files designs/damselfly_qeq.json]
-set partition_views build/qeq_partition/abstract
+# PARTITION_VIEWS names the early views of an unrouted partition
+# (make partition-abstract-early), with which the top is placed and its tree
+# built while the partition routes.
+if {[info exists ::env(PARTITION_VIEWS)]} {
+  set partition_views $::env(PARTITION_VIEWS)
+} else {
+  set partition_views build/qeq_partition/abstract
+}
 set synth_blackboxes {qeq_partition}
 set block_lefs [list $partition_views/qeq_partition.lef]
 set block_gds [list build/qeq_partition/6_final.gds]

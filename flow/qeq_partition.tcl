@@ -117,10 +117,12 @@ set hold_buffer_percent 40
 # on M3 and less above, zero overflow took 2 minutes and the upper layers
 # carry a fifth more wire (M4 to M6 at 19 to 26%).
 set route_adjustment {M2 0.4 M3 0.3 M4 0.1 M5 0.05 M6 0.05}
-# The first full pass stops the detailed router after its first three
-# passes (iterations 0 to 2), each of which reroutes every net, and takes
-# the layout to GDS and sign-off with the violations that remain, so that
-# every class of violation is known. The first took 40 minutes on 14
-# threads in the partition, and the later passes, which rework only the
-# areas around a violation, are for closure.
-set route_iterations 2
+# The first full pass stops the detailed router after its first pass
+# (iteration 0), which routes every net along its guides, and takes the
+# layout to GDS and sign-off with the violations that remain, so that every
+# class of violation is known and the top can route after it on the same
+# machine. That pass took 44 minutes on 14 threads and left 30,338
+# violations; three passes took 3 hours 4 minutes and left 10,964 (run
+# P12). The later passes, which rework only the areas around a violation,
+# are for closure.
+set route_iterations 0

@@ -143,6 +143,7 @@ requires: only its SIGNOFF PASS counts as signed off.
     make partition-route      # clock tree, global and detailed route
     make partition-final      # filler, final database and GDS
     make partition-abstract   # its LEF, and Liberty at SS, TT and FF, one session each
+    make partition-abstract-early  # the same from its clock tree, on estimated wires
     make top-place            # the top on its strip
     make top-final            # the top through routing to GDS
     make pictures-final       # picture of the routed partition
