@@ -226,6 +226,175 @@ for {set pass 1} {$pass <= $tap_passes} {incr pass} {
   detailed_placement -max_displacement $clock_displacement
 }
 
+# Taps on branches of their own
+# Where the settings give a pad buffer (tap_pad_buffer), each macro's tap
+# leaves the register tree and starts a branch of its own at the root: its
+# tap buffer moves beside the root buffer, a pad buffer stands in each
+# channel that the branch crosses on its way to the pin, and further pads
+# beside the pin make up the rest of the delay to the pin's target. A tap on
+# the register tree lands on the nearest level of the tree, tens of
+# picoseconds from its target, and moving it up the tree loads the tree's
+# upper nets with the tap's wire, so that every register arrives later
+# (the mean rose by 69 ps in one such round). A branch loads the root with
+# one buffer input and leaves the tree and its mean arrival as they are.
+# Each round measures every pin again and adds or takes away pads beside the
+# pin, up to tap_pad_rounds.
+proc macro_clock_arrival {inst} {
+  foreach pin [get_pins -hierarchical */clk] {
+    if {[get_full_name [get_cells -of_objects $pin]] eq [string map {\\ {}} [$inst getName]]} {
+      return [get_property $pin arrival_max_rise]
+    }
+  }
+  error "macro_clock_arrival: no clock pin found on [$inst getName]"
+}
+
+# A pad between the pin and the net that now drives it, at x y (um), or at
+# the pin
+proc add_pad {inst prefix master {at {}}} {
+  global block pad_count
+  incr pad_count
+  set clock [$inst findITerm clk]
+  set from [$clock getNet]
+  set pad [odb::dbInst_create $block $master ${prefix}_$pad_count]
+  set net [odb::dbNet_create $block ${prefix}net_$pad_count]
+  $net setSigType CLOCK
+  $clock disconnect
+  [$pad findITerm A] connect $from
+  [$pad findITerm Y] connect $net
+  $clock connect $net
+  if {[llength $at]} {
+    set unit [$block getDbUnitsPerMicron]
+    $pad setLocation [expr {round([lindex $at 0] * $unit)}] [expr {round([lindex $at 1] * $unit)}]
+  } else {
+    set box [$clock getBBox]
+    $pad setLocation [expr {[$box xCenter] - [$master getWidth] / 2}] [$box yCenter]
+  }
+  $pad setPlacementStatus PLACED
+}
+
+# Take away the pad next to the pin; returns 0 where the pin has none
+proc remove_pad {inst} {
+  set clock [$inst findITerm clk]
+  set net [$clock getNet]
+  set driver [[$net getFirstOutput] getInst]
+  if {![string match tap_pad_* [$driver getName]]} {
+    return 0
+  }
+  set from [[$driver findITerm A] getNet]
+  $clock disconnect
+  odb::dbInst_destroy $driver
+  odb::dbNet_destroy $net
+  $clock connect $from
+  return 1
+}
+
+proc pad_tap {inst pin_target} {
+  global tap_pad_tolerance_ps tap_pad_delay_ps pad_master
+  set error [expr {[macro_clock_arrival $inst] - $pin_target}]
+  if {abs($error) <= $tap_pad_tolerance_ps} {
+    return 0
+  }
+  set count [expr {max(1, int(round(abs($error) / double($tap_pad_delay_ps))))}]
+  set changed 0
+  for {set i 0} {$i < $count} {incr i} {
+    if {$error < 0} {
+      add_pad $inst tap_pad $pad_master
+      incr changed
+    } elseif {[remove_pad $inst]} {
+      incr changed
+    }
+  }
+  return [expr {$changed > 0}]
+}
+
+if {[info exists tap_pad_buffer]} {
+  set pad_master [[ord::get_db] findMaster $tap_pad_buffer]
+  set route_master [[ord::get_db] findMaster $tap_route_buffer]
+  set pad_count 0
+  set unit [$block getDbUnitsPerMicron]
+
+  # The root buffer is the one that the clock port drives
+  set root_buffer ""
+  foreach term [[[$block findBTerm clk] getNet] getITerms] {
+    if {[$term isInputSignal]} {
+      set root_buffer [$term getInst]
+    }
+  }
+  if {$root_buffer eq ""} {
+    error "no root buffer on the clock port's net"
+  }
+  set root_net [[$root_buffer findITerm Y] getNet]
+  lassign [$root_buffer getLocation] root_x root_y
+  set root_x [expr {$root_x / double($unit)}]
+  set root_y [expr {$root_y / double($unit)}]
+
+  # Channels: the gaps between the hardened blocks, as centre lines in y
+  set spans {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] in $synth_blackboxes} {
+      set box [$inst getBBox]
+      lappend spans [list [expr {[$box yMin] / double($unit)}] [expr {[$box yMax] / double($unit)}]]
+    }
+  }
+  set spans [lsort -real -index 0 $spans]
+  set channels {}
+  for {set i 1} {$i < [llength $spans]} {incr i} {
+    lappend channels [expr {([lindex $spans $i-1 1] + [lindex $spans $i 0]) / 2.0}]
+  }
+
+  set offset 0
+  foreach {entry lead} $hung {
+    lassign $entry inst buffer
+    set input [$buffer findITerm A]
+    $input disconnect
+    $input connect $root_net
+    # The buffer leaves the fence it was legalized into near the pin, or the
+    # legalizer would take it back there; it joins the root's fence.
+    set group [$buffer getGroup]
+    if {$group ne "NULL"} {
+      $group removeInst $buffer
+    }
+    $buffer setLocation [expr {round(($root_x + $offset) * $unit)}] [expr {round($root_y * $unit)}]
+    set offset [expr {$offset + 1.0}]
+    set box [[$inst findITerm clk] getBBox]
+    set pin_x [expr {[$box xCenter] / double($unit)}]
+    set pin_y [expr {[$box yCenter] / double($unit)}]
+    set crossed {}
+    foreach y $channels {
+      if {($y > $root_y + 6 && $y < $pin_y - 6) || ($y < $root_y - 6 && $y > $pin_y + 6)} {
+        lappend crossed [list [expr {abs($y - $root_y)}] $y]
+      }
+    }
+    foreach crossing [lsort -real -index 0 $crossed] {
+      add_pad $inst tap_route $route_master [list $pin_x [lindex $crossing 1]]
+    }
+  }
+  join_fences
+  detailed_placement -max_displacement $clock_displacement
+
+  for {set round 1} {$round <= $tap_pad_rounds} {incr round} {
+    estimate_parasitics -placement
+    set mean [mean_clock_arrival clk ss]
+    set changed 0
+    foreach {entry lead} $hung {
+      incr changed [pad_tap [lindex $entry 0] [expr {$mean - $lead}]]
+    }
+    puts [format "Pad round %d: mean arrival %.1f ps, %d taps changed" $round $mean $changed]
+    if {!$changed} {
+      break
+    }
+    join_fences
+    detailed_placement -max_displacement $clock_displacement
+  }
+  estimate_parasitics -placement
+  set mean [mean_clock_arrival clk ss]
+  foreach {entry lead} $hung {
+    set inst [lindex $entry 0]
+    puts [format "Tap of %s: pin at %.1f ps against %.1f ps" [$inst getName] \
+      [macro_clock_arrival $inst] [expr {$mean - $lead}]]
+  }
+}
+
 # The tree stays where it is
 # Legalizing the hold buffers at the top moved cells by 278,000 um in all,
 # and may take any cell up to 1,500 um away. Every buffer, inverter and

@@ -131,10 +131,19 @@ set min_clock_layer M4
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_root_buffer BUFx12_ASAP7_75t_L
 set sram_clock_lead_ps 40
-# The taps are judged once. Judged again up to three times against the new
-# mean, the top's mean arrival rose from 758 to 839 ps and hold ended at
-# -34.6 ps (run T10, against +3.0 ps in run T9).
-set tap_passes 1
+# The taps leave the register tree for branches of their own from the root
+# (flow/cts.tcl), so the tree's own passes are not needed. On the tree, the
+# nearest level of it left the pins 77 ps late to 85 ps early of their
+# targets (run T14), and moving taps up the tree raised the mean arrival by
+# 69 ps in one round (T15). On their own branches the seven pins landed
+# within 26 ps of their targets and the mean fell by 27 ps (T16).
+set tap_passes 0
+set tap_route_buffer BUFx12_ASAP7_75t_L
+set tap_pad_buffer BUFx4_ASAP7_75t_L
+# A BUFx4 pad adds about 18 ps at SS
+set tap_pad_delay_ps 18
+set tap_pad_tolerance_ps 10
+set tap_pad_rounds 4
 set sram_clock_buffer BUFx8_ASAP7_75t_L
 # A tap arrives about 65 ps before the SRAM pin behind its buffer
 set sram_buffer_delay_ps 65
