@@ -121,3 +121,34 @@ passes (11,433 against 21,300). The third pass gained 4%, as P10's did, so
 the passes that rework only the areas around a violation come next.
 End-of-line keep-out (4,575), shorts (2,012) and metal spacing on M3
 (1,229) are the largest classes; the shorts on M2 to M5 alone make LVS fail.
+
+P13: one pass, on a new machine
+-------------------------------
+
+P13 rebuilt the partition from synthesis with the flow of ``e867a24``, on a
+machine about twice as fast as the one that ran P3 to P12: synthesis to
+placement took 5.4 minutes on 8 threads, the clock tree 2.8, and the
+global-route stage 55 minutes on 8. Placement (setup −1.4 ps) and the
+tree (setup +3.4 ps, hold +0.7 ps) gave P10's figures; the global-route
+stage ended with zero overflow, setup at −90.9 ps (TNS −489.5 ps) and hold
+at −0.3 ps after its last reroute, against P11's −9.8 ps. The partition's
+settings now stop the detailed router after its first pass, as the top's
+do, so that both levels reach GDS on this machine in one sitting: that
+pass took 17.7 minutes in the router (21 minutes for the stage) on 10
+threads, with a peak of 26 GB, and left 30,639 violations in P12's classes:
+
+.. code-block:: text
+
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6
+   Corner Spacing       0      0      0      0      0      2      0      0      0      0
+   CutSpcTbl            0      0      0      0    779      0    810      0    154      0
+   EOL                  0    961      0    544      0    545      0    176      0     21
+   Metal Spacing       33    614      0   2404      0   1505      0    576      0     86
+   Recheck              5   2141      0   1388      0    632      0    207      0     46
+   Short                0   2095    157   1255     62   1381     90    624     31    157
+   eolKeepOut           0   5388      0   1840      0   2913      0    912      0    105
+
+The wiring is 618,534 um with 769,409 vias. The final stage, GDS and the
+three timing views took 2.3 minutes. P12 (three passes, 10,964 violations)
+stays the partition's best route; scaled by P12's pass times, its two further passes
+would take about an hour on this machine (an estimate).

@@ -98,3 +98,42 @@ balanced against the partition's clock-tree views and its taps lie up to
 137 ps off their targets, so these hold figures say more about the top's
 taps than about the partition; they are the figures the top's tree has to
 be built against next, on the routed partition's views.
+
+P13
+---
+
+``signoff run signoff/qeq_partition.toml -j 9 --record`` on run P13's final
+database and GDS (flow of ``e867a24``, one detailed-route pass), both
+modes, with extracted parasitics. It took 15.4 minutes on the new machine
+and ended:
+
+.. code-block:: text
+
+   SIGNOFF OPEN qeq_partition (not signed off): 22 passed; open: routing,
+   drc, lvs, slack, electrical; not applicable: frozen, antenna, rebuilt,
+   levels, goals, faults, record
+
+Each miss is a row of ``signoff/pending``, so it reads open rather than
+failed; the figures:
+
+.. code-block:: text
+
+   lvs         964 shorts (net317 to pt_data[164], pt_data[145] to
+               pt_data[212], ...), the router's unresolved shorts
+   drc         1,276 markers in 12 judged rules: M4.S.2 494, M4.AUX.3 366,
+               M4.S.1 262, M5.S.2 116, M6.S.2 10, M6.AUX.3 8, M5.AUX.3 6,
+               V3.S.1 4, M2.S.6 3, M3.S.6 3, M4.W.5 2, M6.S.1 2
+   electrical  170 pins over the 0.32 ns slew limit at SS (worst 0.974 ns),
+               4 over the 46.08 fF capacitance limit (worst 56.2 fF)
+   slack       setup -156.8 ps at SS on output pt_data[6] (2 of 336 outputs),
+               -79.3 ps inside (110 of 21,226 endpoints, TNS -2.73 ns);
+               hold -7.3 ps at FF (40 endpoints), -1.7 ps at TT, -0.2 ps at SS
+   routing     the router's 30,639 violations
+
+Power is 57.6 mW and IR drop passes (estimates: SRAM powers as specified,
+typical-only SRAM views). Structure, equivalence, the RTL check, gate-level
+simulation, mutants and the constraint checks pass, as on P12. On P13's
+final netlist the project's scan-shift run passes (8 of 8 chains) and the
+four-state run passes (4 passed, 0 failed); ``scripts/targets.py`` reads
+53.0% utilization at the floorplan, 60.6% in the final layout and an SLVT
+share of 1.8% (1,123 of 62,391 cells).

@@ -124,6 +124,19 @@ views and is an estimate.
      - 10,964 from the router; 755 DRC markers and 313 LVS shorts at
        sign-off
      - 62,211 cells
+   * - P13
+     - ``5f9a167``
+     - partition
+     - rebuilt on a new machine: placement, tree, global route, one
+       detailed-route pass, final layout, GDS and sign-off (signed-off
+       timing in this row)
+     - −156.8 (output), −79.3 inside
+     - −2,725
+     - −7.3
+     - 0
+     - 30,639 from the router; 1,276 DRC markers and 964 LVS shorts at
+       sign-off
+     - 62,391 cells
    * - T3
      - ``5f9a167``
      - top
@@ -225,6 +238,39 @@ views and is an estimate.
      - not run
      - see record
 
+   * - T14
+     - ``5f9a167``
+     - top
+     - rebuilt on P13's early views: placement, tree with taps on the
+       register tree, global route with its overflow handed on
+     - −9.9 placed, +0.6 after the tree
+     - −51.4 placed
+     - −9.1
+     - 512,415
+     - not run
+     - 58,622 placed
+   * - T15
+     - ``5f9a167``
+     - top
+     - clock tree, taps moved up the tree and padded (not taken)
+     - +0.5
+     - 0
+     - +1.4
+     - not run
+     - not run
+     - see record
+   * - T16
+     - ``5f9a167``
+     - top
+     - clock tree with branches of their own from the root, global route
+       with its overflow handed on, one detailed-route pass
+     - +0.4 after the tree, −382.0 on detour routes
+     - 0 after the tree, −44,540 on detour routes
+     - −1.4 after the tree, −243.1 on detour routes
+     - 526,949
+     - see record
+     - see record
+
 The flow scripts of these runs are those of ``c3d8a0d``, apart from comment
 wording and the top's grid and macro scripts, which changed after T1. P3 was
 rebuilt from a clean stamp set with the flow of ``1a86121`` and gave the same
@@ -240,6 +286,12 @@ clock-tree database. Records of the runs that decided something:
 ``top_route.rst``, ``partition_signoff.rst`` and
 ``mutants_slot_insert.rst``. T10 ran the clock-tree
 flow of ``096106f``; T11 and T12 ran changes of it that were not taken. T13
-ran the global-route stage of ``701e248`` on T9's clock-tree database. Pictures of P3 and T4
+ran the global-route stage of ``701e248`` on T9's clock-tree database.
+P13, T14 and T16 ran on a new machine, about twice as fast: P13 the flow
+of ``e867a24`` (its stages were restamped after the settings' pass count
+changed, since that touches only detailed routing), T14 the same on P13's
+early views, and T16 the clock-tree stage of ``36ff737`` and global
+routing on the same early views, then detailed routing and the final
+stage with P13's final views. Pictures of P3 and T4
 are ``qeq_partition_placed.png`` and ``damselfly_qeq_placed.png``, and of
 the routed P12 ``qeq_partition_routed.png``.

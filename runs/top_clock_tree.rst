@@ -199,3 +199,83 @@ left alone, and a tap chosen on the register tree does not reach a target
 300 to 450 ps before the registers' mean to within a quarter of the lead.
 The macros and partitions need branches of their own from the root, sized
 to their targets, balanced by hand.
+
+T14 to T16: branches of their own from the root
+-----------------------------------------------
+
+The top was rebuilt from synthesis on a new machine, with the partition of
+run P13. Its placement and tree used early partition views written from
+P13's clock tree on estimated wires (``make partition-abstract-early``,
+``PARTITION_VIEWS``); the final views replaced them for detailed routing.
+Each run starts from the same placed database (setup −9.9 ps, TNS
+−51.4 ps at SS, 58,622 cells, flow of ``e867a24``); the clock-tree stage took 15 minutes on 6 threads.
+
+T14 is the committed stage of ``e867a24`` (taps on the register tree,
+judged once). T15 kept its taps and moved each one that arrived late to a
+net further up the tree, and padded each one that arrived early with
+BUFx4 buffers in series before the pin. The taps' wires then loaded the
+upper nets of the tree: the mean arrival rose by 69 ps in one round
+(791.6 to 860.4 ps) and the pins ended up to 300 ps late; it was not taken.
+T16, the flow of ``36ff737``, gives every macro a branch of its own: its
+tap buffer moves beside the root buffer (leaving the fence that it was
+legalized into, which in a first try took it back to the pin), a BUFx12
+stands in each channel the branch crosses, and BUFx4 pads beside the pin
+make up the rest, measured again in up to four rounds. The root then
+carries one buffer input for each macro and the tree is as built.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - SRAM pins against −40 ps
+     - partition pins against −337 ps
+     - mean at SS (ps)
+     - setup, hold (ps)
+     - hold buffers
+   * - T14
+     - +15.9 to +49.0
+     - −422.4 to −259.7
+     - 791.7
+     - +0.6, −9.1
+     - 12,874
+   * - T15
+     - +35.1 to +109.4
+     - −358.8 to −33.7
+     - 822.3
+     - +0.5, +1.4
+     - 20,128
+   * - T16
+     - −55.0 to −37.1
+     - −362.6 to −320.3
+     - 764.8
+     - +0.4, −1.4
+     - 13,326
+
+Pins relative to the registers' mean arrival at SS, from
+``4_cts_sram_clocks.txt``; hold buffers counted by name in the saved
+database.
+
+The taps now land, but the hold buffers did not fall. Traced from each
+chain of hold buffers to its source, 6,376 of T16's 13,326 lie on paths
+from a partition's outputs, 1,892 behind input ports and 1,811 between the
+top's own registers. The partitions' outputs are early at FF only: the
+register tree's arrival scales by 0.67 from SS to FF (764.8 to 513.0 ps),
+the partition's own tree by 0.57 (338.9 to 193.6 ps, P13) and a chain of
+pads by about 0.56, so a partition pin placed for SS lands 57 to 89 ps too
+early against the top's registers at FF (partitions 1 to 3; partition 0,
+whose branch is mostly wire, lands 19 ps late):
+
+.. code-block:: text
+
+   pin relative to the top's mean     SS        FF      needed at FF
+   u_partition_0/clk               -320.3    -174.9     -193.6
+   u_partition_1/clk               -331.5    -250.4     -193.6
+   u_partition_2/clk               -354.9    -282.2     -193.6
+   u_partition_3/clk               -362.6    -267.1     -193.6
+
+No single tap meets both corners while the two trees scale so differently;
+the difference grows with the top's insertion delay (765 ps at SS, from a
+root in channel c12 to caps 400 um away across partitions that no buffer
+may stand on). A shorter top tree, and branches whose delay is wire rather
+than pads, are what remain; T16's taps are kept, since its pins sit where
+sign-off's setup wants them.
