@@ -147,8 +147,18 @@ set tap_pad_rounds 4
 set sram_clock_buffer BUFx8_ASAP7_75t_L
 # A tap arrives about 65 ps before the SRAM pin behind its buffer
 set sram_buffer_delay_ps 65
-# Mean register arrival inside a partition at SS, from its clock pin
-set block_clock_latency_ps 337
+# Lead of a partition's clock pin over the top's mean register arrival at
+# SS. The partition's own registers arrive 338.9 ps after its pin at SS and
+# 193.6 ps at FF, a ratio of 0.57, where the top's tree scales by 0.67, so a
+# lead of 337 ps lands them on the top's registers at SS and launches the
+# partitions' outputs 57 to 89 ps early at FF: 6,376 of the top's 13,326
+# hold buffers lay on those paths (run T16). At 250 ps the pins arrive
+# 87 ps later at SS, and at FF they land from 34 ps early to 10 ps late
+# against the partitions' registers; the hold buffers fell to
+# 9,516 (2,262 in the channels, against 5,551) and the global route's
+# overflow from 526,949 to 442,869, for setup -12.8 ps and hold -31.5 ps
+# after the tree (T17).
+set block_clock_latency_ps 250
 # The tree's buffers over the partitions are moved to the nearest fence,
 # which can lie further than the legalizer's default window of 27 um. The
 # windows are in um.

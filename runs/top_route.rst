@@ -128,3 +128,27 @@ setup at −638.4 ps (TNS −49.2 ns) and hold at −298.7 ps. Neither is a
 timing figure of the layout, since the detours are not what detailed
 routing will draw. The detailed route, the GDS and the top's sign-off have
 not run yet.
+
+T14 and T16: the rebuilt top
+----------------------------
+
+On the new machine the same global-route stage took 18 minutes on 6
+threads for T14 (taps on the register tree) and 19.6 minutes on 5 for T16
+(taps on branches of their own, ``runs/top_clock_tree.rst``), both on P13's
+early views. The overflow is T13's, in the same layers:
+
+.. code-block:: text
+
+   Layer      T14 overflow   T16 overflow
+   M2               40,974         44,239
+   M3               46,349         48,133
+   M4               50,660         55,455
+   M5              108,486        110,970
+   M6              131,472        138,951
+   M7              134,474        129,201
+   Total           512,415        526,949
+
+T16 carries 452 more hold buffers than T14 (13,326 against 12,874), which
+is about the difference. On the detoured global routes T16 reads setup at
+−382.0 ps (TNS −44.5 ns) and hold at −243.1 ps. T16 goes on to detailed
+routing, since its clock pins sit at their targets.

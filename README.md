@@ -22,25 +22,23 @@ test plan in `doc/verification.rst`.
 
 The design is not signed off. The RTL is frozen at `5f9a167`; the RTL, the
 bench and the model agree bit for bit, and both levels meet the placement
-timing target. The partition has a routed layout and a GDS (run P12), and
-`signoff run` has judged it in both modes: it fails. Its detailed routing
-stopped after the router's three rip-up-all passes, at 10,964 violations,
-and those leave 313 shorts for LVS and 755 DRC markers; signed-off setup is
-−52.7 ps and hold −16.7 ps at FF, and 159 pins are over the slew limit.
-Structure, equivalence, the RTL check, power, IR drop, the grid, gate-level
-simulation, mutants and the constraint checks pass on it
-(`runs/partition_signoff.rst`). The scan-shift and four-state runs pass on
-its final netlist. The top has its clock tree (T9 stays the best of T9 to
-T12) but no global route without overflow: the global router had blocked M7,
-the only layer over the partitions, and with that fixed the channels still
-need about twice their east-west tracks. The global-route stage now hands
-the top's routes on with that overflow (509,138 in run T13, flow
-`701e248`), so that the top can go on to a detailed route, a GDS and
-sign-off with every violation in view; that run has not gone past global
-route. So the top has no layout, no GDS and no sign-off run; flat timing has run only as an estimate, on T9's
-clock-tree database. Figures below are the flow's own unless named
-otherwise; all rest on the SRAMs' typical-only timing views and are
-estimates.
+timing target. Both levels were rebuilt from synthesis on a new machine in
+runs P13 (partition) and T14 to T16 (top), with the flow of `36ff737`.
+The partition has a routed layout and a GDS, and `signoff run` has judged
+it in both modes. Its best route stays P12 (three detailed-route passes,
+10,964 violations, 313 LVS shorts, 755 DRC markers, signed-off setup
+−52.7 ps and hold −16.7 ps at FF); P13, which feeds the top, stops after
+one pass: 30,639 violations, 964 shorts, 1,276 DRC markers, setup −156.8 ps
+on one output (−79.3 ps inside) and hold −7.3 ps at FF, 170 pins over the
+slew limit (`runs/partition_signoff.rst`). Structure, equivalence, the RTL
+check, power, IR drop, the grid, gate-level simulation, mutants and the
+constraint checks pass on both, and the scan-shift and four-state runs pass
+on P13's final netlist. The top's macros now take their clocks on branches
+of their own from the root, which land every SRAM and partition clock pin
+within 26 ps of its target (T16), but the channels still need about twice
+their east-west tracks: its global route is handed on with 526,949 of
+overflow. TOPROUTE Figures below are the flow's own unless named otherwise;
+all rest on the SRAMs' typical-only timing views and are estimates.
 
 ![routed partition](runs/qeq_partition_routed.png)
 
@@ -53,47 +51,49 @@ The routed partition (run P12), M1 to M6 without vias.
 | down leg, totals to α or β in use | 24 cycles | 20 (22 for μ) | `scripts/latency_legs.py`, RTL `5f9a167`, run at `096106f` |
 | partition placed timing at SS, 5% OCV, 35 ps | WNS ≥ −56 ps | −1.4 ps, TNS −1.4 ps | run P10, RTL `ea477b5`, flow `e97a786` |
 | top placed timing at SS | WNS ≥ −56 ps | −9.5 ps, TNS −46.8 ps | run T4, RTL `5f9a167`, flow `e97a786` |
-| partition after the clock tree, SS setup and FF hold | 0 | +3.3 ps setup, −2.7 ps hold | run P10, flow `e97a786` |
-| partition global route | no overflow | 0 overflow; setup −9.8 ps, hold −17.5 ps after the last reroute | run P11, flow `74279a2` |
-| partition detailed route | 0 violations | 10,964 after the router's three rip-up-all passes (open) | run P12, flow `9e4295b` |
-| top after the clock tree, SS setup and FF hold | 0 | −4.3 ps setup, +3.0 ps hold | run T9, flow `74279a2` |
-| top global route | no overflow | 509,138 after eight passes, handed on with its overflow (open) | run T13 on T9's tree, flow `701e248`, `runs/top_route.rst` |
-| SRAM clock lead over the registers' mean arrival | about 40 ps | 18.9 to 43.6 ps in the partition (P10); 17 to 48 ps late at the top (T9), no better in T10 to T12 (open) | `4_cts_sram_clocks.txt` |
-| partition utilization | 54% at the floorplan | 53.0% at the floorplan, 60.6% in the final layout | `scripts/targets.py`, run P12 |
+| partition after the clock tree, SS setup and FF hold | 0 | +3.4 ps setup, +0.7 ps hold | run P13, flow `e867a24` |
+| partition global route | no overflow | 0 overflow; setup −9.8 ps, hold −17.5 ps after the last reroute (P11); setup −90.9 ps, hold −0.3 ps (P13) | runs P11 (flow `74279a2`) and P13 (flow `e867a24`) |
+| partition detailed route | 0 violations | 10,964 after the router's three rip-up-all passes (P12); 30,639 after one pass in 21 minutes (P13) (open) | runs P12 (flow `9e4295b`) and P13 (flow `e867a24`) |
+| top after the clock tree, SS setup and FF hold | 0 | +0.4 ps setup, −1.4 ps hold; 13,326 hold buffers | run T16, flow `36ff737`, `runs/top_clock_tree.rst` |
+| top global route | no overflow | 526,949 after eight passes, handed on with its overflow (open) | run T16, flow `36ff737`, `runs/top_route.rst` |
+| SRAM clock lead over the registers' mean arrival | about 40 ps | 18.9 to 43.6 ps in the partition (P13, as P10); 37.1 to 55.0 ps at the top, and partition pins within 26 ps of their targets (T16) | `4_cts_sram_clocks.txt` |
+| partition utilization | 54% at the floorplan | 53.0% at the floorplan, 60.6% in the final layout | `scripts/targets.py`, runs P12 and P13 |
 | channel width | at most 12 um | 11.88 um | `scripts/targets.py`, run T4 |
-| SLVT share | at most 32% of cells | 1.7% partition (1,085 of 62,211, P12), 0.5% top (T4) | `scripts/targets.py`, runs P12 and T4 |
+| SLVT share | at most 32% of cells | 1.8% partition (1,123 of 62,391, P13), 0.5% top (T4) | `scripts/targets.py`, runs P13 and T4 |
 | partition size, synthesized | 75,000 (1.5 × 50,000) | 49,754 cells | `make partition-synth`, RTL `ea477b5` |
 | top size, synthesized, buffers aside | 45,000 (1.5 × 30,000) | 50,736 (open) | `make top-synth`, RTL `5f9a167` |
 | coverage, lines and branches | 90% | 98.9% and 98.3% | signoff coverage in CI, RTL `5f9a167` |
 | partition coverage, lines and branches | 90% | 99.0% and 98.3% | signoff coverage of `qeq_partition` in CI |
 | mutants caught, all and control | 85% and 70% | 96.7% (29 of 30) and 85% (17 of 20) | signoff mutants in CI, RTL `5f9a167` |
-| partition sign-off, both modes | SIGNOFF PASS | SIGNOFF FAIL: failed drc, lvs, electrical; open routing, slack; 22 groups pass | `signoff run` at `f5b5db3`, run P12, `runs/partition_signoff.rst` |
-| partition signed-off timing | 0 | setup −52.7 ps at SS (89 endpoints), hold −16.7 ps at FF (51 endpoints) | `signoff run`, run P12 |
-| partition power and IR drop | as specified | 57.6 mW; IR drop passes (estimate, SRAM powers as specified) | `signoff run`, run P12 |
-| scan shift through every chain, partition | all chains, no SRAM enabled | 8 of 8 chains, 1,249 to 1,250 cells each; no SRAM enabled in 1,450 shift cycles | `scripts/scan_shift.py`, run P12 |
-| four-state reset, partition | no control output unknown | 4 passed, 0 failed | `scripts/four_state_reset.py --netlist`, run P12 |
+| partition sign-off, both modes | SIGNOFF PASS | SIGNOFF OPEN: open routing, drc, lvs, slack, electrical (each a pending row); 22 groups pass | `signoff run` at `e867a24`, run P13, 15.4 minutes on 9 cores, `runs/partition_signoff.rst` |
+| partition signed-off timing | 0 | P12: setup −52.7 ps at SS (89 endpoints), hold −16.7 ps at FF (51 endpoints); P13: setup −156.8 ps at SS on output pt_data[6], −79.3 ps inside (110 endpoints), hold −7.3 ps at FF (40 endpoints) | `signoff run`, runs P12 and P13 |
+| partition power and IR drop | as specified | 57.6 mW; IR drop passes (estimate, SRAM powers as specified) | `signoff run`, runs P12 and P13 |
+| scan shift through every chain, partition | all chains, no SRAM enabled | 8 of 8 chains, 1,249 to 1,250 cells each; no SRAM enabled in 1,450 shift cycles | `scripts/scan_shift.py`, runs P12 and P13 |
+| four-state reset, partition | no control output unknown | 4 passed, 0 failed | `scripts/four_state_reset.py --netlist`, runs P12 and P13 |
 | flat timing, both levels | 0, and each crossing path within its budget | estimate only: setup −54.5 ps, hold −114.0 ps at SS and −167.4 ps at FF; 10 of 16 edges fail hold at SS (open) | `scripts/flat_timing.py` on T9's tree and P12's final partition, placement parasitics, `runs/partition_signoff.rst` |
 | top layout, sign-off, scan shift and four-state on the top's final netlist | as specified | not run: no routed top (open) | |
 
 Open items, each in `signoff/pending` where sign-off judges it:
 
 - The partition's routing: the router's later passes, which rework only
-  the areas around a violation, have not run on P12's 10,964 violations;
-  its shorts are LVS's 313, and its DRC misses and signed-off timing follow
-  from the same layout. Slew and capacitance are not repaired after the
-  clock tree, because `repair_design` crashes on global-route parasitics
-  (signal 11): 159 pins are over the slew limit.
+  the areas around a violation, have not run (P12 stopped at 10,964
+  violations after three passes, P13 at 30,639 after one); the shorts are
+  LVS's, and the DRC misses and signed-off timing follow from the same
+  layout. Slew and capacitance are not repaired after the clock tree,
+  because `repair_design` crashes on global-route parasitics (signal 11):
+  170 pins are over the slew limit in P13.
 - The top's routing: with M7 opened over the partitions (`route_ceiling_layer`)
-  the global route still overflows (509,138 in T13), in the channels, where the channel
-  logic, about 1,600 to 2,200 hold buffers each and the buses need about
-  twice the 560 east-west tracks. Taps that bring the partitions' clock pins
-  to their target, and partition pins placed over the logic they meet, are
-  the next steps (`runs/top_route.rst`). T13's global route goes on to a
-  first detailed-route pass, GDS and sign-off as it stands, to show every
-  class of violation; that has not run yet.
-- The top's taps: judging them again on the register tree did not converge
-  (T10 to T12, `runs/top_clock_tree.rst`); the macros and partitions need
-  clock branches of their own from the root. T9 stays the best tree.
+  the global route still overflows (526,949 in T16), in the channels, where
+  the channel logic, its hold buffers and the buses need about twice the 560
+  east-west tracks. TOPDRT
+- The top's hold buffers: 13,326 in T16, half of them on paths from the
+  partitions' outputs. The taps now land (branches of their own from the
+  root, T16), but the register tree's arrival scales by 0.67 from SS to FF,
+  the partition's tree by 0.57 and a pad chain by 0.56, so a partition
+  placed for SS launches 57 to 89 ps early at FF. A shorter top tree and
+  branches whose delay is wire, and partition pins placed over the logic
+  they meet, are the next steps (`runs/top_clock_tree.rst`,
+  `runs/top_route.rst`).
 - The top synthesizes to 50,736 logic cells against the 45,000 that the
   size check allows. The planned sizes in the specification follow the
   synthesized design (about 255,000 cells in all, against the first plan's
@@ -105,15 +105,14 @@ Open items, each in `signoff/pending` where sign-off judges it:
 - The scan chains of partition 0 end at the top's `scan_out` port, so in
   functional mode the two 600 ps budgets leave the top's wire no time. The
   flat timing script judges those paths by flat slack alone.
-- `make signoff` has not run end to end, since the top does not route; its
-  time is not yet known. Measured stages: partition placement about 12
-  minutes on 4 cores, the partition's global-route stage 42 to 84 minutes
-  on 6, its detailed route (three passes) 3 hours 4 minutes on 14 threads
-  with 29 to 34 GB of memory, its final stage and GDS 2 minutes, its three
-  timing views 4 minutes, and its `signoff run` about 35 minutes on 9 cores;
-  top placement 11 minutes on 6, the top's clock tree 40 to 60 minutes on 2
-  to 6. On this machine the two levels can only detail-route one after the
-  other, because of memory.
+- `make signoff` has not run end to end; its time is not yet known. On
+  the present machine: partition synthesis to placement 5.4 minutes on 8
+  threads, its clock tree 2.8, its global-route stage 55 minutes on 8, one
+  detailed-route pass 21 minutes on 10 (26 GB), its final stage, GDS and
+  three timing views 2.3 minutes, its `signoff run` 15.4 minutes on 9
+  cores; top placement 5 minutes on 6, its clock tree 15 minutes on 6, its
+  global-route stage 18 to 20 minutes on 5 to 6. TOPTIMES The two levels
+  detail-route one after the other, because of memory.
 
 ## Layout
 
