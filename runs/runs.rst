@@ -270,6 +270,17 @@ views and is an estimate.
      - 526,949
      - see record
      - see record
+   * - T17
+     - ``5f9a167``
+     - top
+     - T16's stage with the partitions' lead cut to 250 ps, global route
+       with its overflow handed on
+     - −12.8 after the tree, −364.8 on detour routes
+     - −12.9 after the tree, −36,188 on detour routes
+     - −31.5 after the tree, −151.1 on detour routes
+     - 442,869
+     - not run
+     - see record
 
 The flow scripts of these runs are those of ``c3d8a0d``, apart from comment
 wording and the top's grid and macro scripts, which changed after T1. P3 was
@@ -292,6 +303,7 @@ of ``e867a24`` (its stages were restamped after the settings' pass count
 changed, since that touches only detailed routing), T14 the same on P13's
 early views, and T16 the clock-tree stage of ``36ff737`` and global
 routing on the same early views, then detailed routing and the final
-stage with P13's final views. Pictures of P3 and T4
+stage with P13's final views; T17 the stages of ``224253d`` to global
+route, on the same views. Pictures of P3 and T4
 are ``qeq_partition_placed.png`` and ``damselfly_qeq_placed.png``, and of
 the routed P12 ``qeq_partition_routed.png``.

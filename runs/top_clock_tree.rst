@@ -256,7 +256,7 @@ Pins relative to the registers' mean arrival at SS, from
 database.
 
 The taps now land, but the hold buffers did not fall. Traced from each
-chain of hold buffers to its source, 6,376 of T16's 13,326 lie on paths
+chain of hold buffers to its source, 6,408 of T16's 13,326 lie on paths
 from a partition's outputs, 1,892 behind input ports and 1,811 between the
 top's own registers. The partitions' outputs are early at FF only: the
 register tree's arrival scales by 0.67 from SS to FF (764.8 to 513.0 ps),
@@ -279,3 +279,47 @@ root in channel c12 to caps 400 um away across partitions that no buffer
 may stand on). A shorter top tree, and branches whose delay is wire rather
 than pads, are what remain; T16's taps are kept, since its pins sit where
 sign-off's setup wants them.
+
+T17: a shorter lead for the partitions
+--------------------------------------
+
+T17 ran T16's stage (6 threads) with the partitions' lead over the top's
+mean cut from 337 ps, the partition's own mean arrival at SS, to 250 ps
+(``block_clock_latency_ps``, flow of ``224253d``), so that the partitions'
+outputs launch later at FF. Measured in sessions of one corner each on the
+saved database:
+
+.. code-block:: text
+
+   pin relative to the top's mean     SS        FF      needed at FF
+   u_partition_0/clk               -254.5    -183.3     -193.6
+   u_partition_1/clk               -262.7    -208.6     -193.6
+   u_partition_2/clk               -265.0    -227.9     -193.6
+   u_partition_3/clk               -265.7    -209.3     -193.6
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - hold buffers, all
+     - in the channels c01, c12, c23
+     - from partition outputs
+     - setup, hold after the tree (ps)
+     - global-route overflow
+   * - T16
+     - 13,326
+     - 776, 3,551, 1,224
+     - 6,408
+     - +0.4, −1.4
+     - 526,949
+   * - T17
+     - 9,516
+     - 132, 1,176, 954
+     - 2,193
+     - −12.8, −31.5
+     - 442,869
+
+The hold repair stopped at −30.6 ps in its second round (RSZ-0064) on a
+path from channel c23's control registers to c12's, which the next stage's
+repair or an ECO must take. T17 is taken into the flow; its tree has not
+been routed yet.

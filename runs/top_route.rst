@@ -152,3 +152,61 @@ T16 carries 452 more hold buffers than T14 (13,326 against 12,874), which
 is about the difference. On the detoured global routes T16 reads setup at
 −382.0 ps (TNS −44.5 ns) and hold at −243.1 ps. T16 goes on to detailed
 routing, since its clock pins sit at their targets.
+
+T17 (the partitions' pins 87 ps later at SS, ``runs/top_clock_tree.rst``)
+ran the same stage in 12.6 minutes of routing on 6 threads, with 3,810
+fewer hold buffers, of which 3,289 fewer in the channels. The layers that
+run east and west in the channels gained most:
+
+.. code-block:: text
+
+   Layer      T16 overflow   T17 overflow
+   M2               44,239         30,842
+   M3               48,133         49,100
+   M4               55,455         38,074
+   M5              110,970        102,891
+   M6              138,951         97,979
+   M7              129,201        123,983
+   Total           526,949        442,869
+
+On its detoured routes setup reads −364.8 ps (TNS −36.2 ns) and hold
+−151.1 ps. The overflow is still far from zero: the channels' own logic
+and the buses remain, and partition pins placed over the logic that they
+meet come next.
+
+T16's first detailed-route pass, final layout and GDS
+-----------------------------------------------------
+
+T16's global route (526,949 of overflow) went into the committed
+detailed-route stage with P13's final views, one pass, on 14 threads (a
+first start on 8 threads was stopped after 15 minutes and started again on
+14). Pin access took 3.6 minutes; the pass reached 70% of its work in about
+an hour, then ran for long stretches on one thread in the most crowded
+windows, and ended after 2 hours 12 minutes in the router (2 hours 16
+minutes for the stage, 14 hours of processor time), with a peak of 31.7 GB.
+It left 6,162,309 violations:
+
+.. code-block:: text
+
+   Viol/Layer        M2      M3      M4      M5        M6       V6        M7
+   CutSpcTbl          0       0       0       0         0   482185         0
+   EOL             3369    3005    1981    1303     10762        0     11000
+   Metal Spacing   3964    4256    2442    4777    178709        0     24079
+   Recheck         4059    5668    5936    6400      4857        0       703
+   Short          45139   28820   56603   47163    471863   555568    674894
+   eolKeepOut     19260   13974   34201   50450   1610176        0   1713367
+   (V2 to V5 hold 1,911 to 35,868 more, most of them cut spacing and shorts)
+
+Over 90% of them lie on M6, V6 and M7. M7 is the only layer over the
+partitions and shares its tracks with the top's M7 straps, and every wire
+that leaves M7 for a pin in a channel comes down through V6 beside a
+partition whose abstract obstructs M6 to its edge; so the overflow of the
+global route shows up as shorts and end-of-line faults there. The wiring is
+1,688,039 um, 777,166 um of it on M7, with 1,329,000 vias.
+
+The final stage placed 622,112 filler cells. ``check_placement`` stopped
+with a range error on the top's fence regions, as in placement, and is now
+reported and left to sign-off there (``flow/finish.tcl``); the stage took
+20 seconds and the GDS, merged with P13's, 30 seconds
+(341 MB, no orphan cells). The picture is ``damselfly_qeq_routed.png``
+(M1 to M6 without vias; the partitions show as their abstracts).

@@ -186,6 +186,13 @@ lef = "build/qeq_partition/abstract/qeq_partition.lef"
 gds = "build/qeq_partition/6_final.gds"
 lib = { slow = "build/qeq_partition/abstract/qeq_partition_ss.lib", typical = "build/qeq_partition/abstract/qeq_partition_tt.lib", fast = "build/qeq_partition/abstract/qeq_partition_ff.lib" }
 
+# The pair records' bits 63:45 are reserved and ignored (interface
+# specification, pair records), so the top reads no logic from them.
+[[allow]]
+what = "unread_input"
+names = ["pair_data[45]", "pair_data[46]", "pair_data[47]", "pair_data[48]", "pair_data[49]", "pair_data[50]", "pair_data[51]", "pair_data[52]", "pair_data[53]", "pair_data[54]", "pair_data[55]", "pair_data[56]", "pair_data[57]", "pair_data[58]", "pair_data[59]", "pair_data[60]", "pair_data[61]", "pair_data[62]", "pair_data[63]"]
+reason = "pair_data[63:45] is reserved in the pair record and ignored by the design, as the interface specification defines it"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

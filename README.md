@@ -37,12 +37,28 @@ on P13's final netlist. The top's macros now take their clocks on branches
 of their own from the root, which land every SRAM and partition clock pin
 within 26 ps of its target (T16), but the channels still need about twice
 their east-west tracks: its global route is handed on with 526,949 of
-overflow. TOPROUTE Figures below are the flow's own unless named otherwise;
+overflow. That route went through one detailed-route pass (2 hours 16
+minutes on 14 threads) to a final layout and a GDS merged with P13's (run
+T16): 6,162,309 router violations, over 90% of them on M6, V6 and M7, where
+M7 alone crosses the partitions. `signoff run` has started on that layout,
+the top's first: of the groups judged when this README was written, lvs,
+electrical, structure and equivalence fail, placement gives no verdict (a
+tool fault, pending as 'tool:'), and slack is open at −1,399 ps setup and
+−541 ps hold at SS (`runs/top_signoff.rst`). Scan shift and the four-state
+run pass on the top's final netlists. A shorter lead for the
+partitions' clock pins (250 ps for 337, T17, flow `224253d`) then cut the
+top's hold buffers from 13,326 to 9,516 and the global route's overflow to
+442,869; that tree has not been routed yet. Figures below are the flow's own unless named otherwise;
 all rest on the SRAMs' typical-only timing views and are estimates.
 
 ![routed partition](runs/qeq_partition_routed.png)
 
 The routed partition (run P12), M1 to M6 without vias.
+
+![routed top](runs/damselfly_qeq_routed.png)
+
+The routed top (run T16, one detailed-route pass), M1 to M6 without vias;
+the partitions show as their abstracts.
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -54,12 +70,12 @@ The routed partition (run P12), M1 to M6 without vias.
 | partition after the clock tree, SS setup and FF hold | 0 | +3.4 ps setup, +0.7 ps hold | run P13, flow `e867a24` |
 | partition global route | no overflow | 0 overflow; setup −9.8 ps, hold −17.5 ps after the last reroute (P11); setup −90.9 ps, hold −0.3 ps (P13) | runs P11 (flow `74279a2`) and P13 (flow `e867a24`) |
 | partition detailed route | 0 violations | 10,964 after the router's three rip-up-all passes (P12); 30,639 after one pass in 21 minutes (P13) (open) | runs P12 (flow `9e4295b`) and P13 (flow `e867a24`) |
-| top after the clock tree, SS setup and FF hold | 0 | +0.4 ps setup, −1.4 ps hold; 13,326 hold buffers | run T16, flow `36ff737`, `runs/top_clock_tree.rst` |
-| top global route | no overflow | 526,949 after eight passes, handed on with its overflow (open) | run T16, flow `36ff737`, `runs/top_route.rst` |
+| top after the clock tree, SS setup and FF hold | 0 | T16: +0.4 ps setup, −1.4 ps hold, 13,326 hold buffers; T17: −12.8 ps setup, −31.5 ps hold, 9,516 hold buffers (open) | runs T16 (flow `36ff737`) and T17 (flow `224253d`), `runs/top_clock_tree.rst` |
+| top global route | no overflow | 526,949 (T16) and 442,869 (T17) after eight passes, handed on with the overflow (open) | runs T16 and T17, `runs/top_route.rst` |
 | SRAM clock lead over the registers' mean arrival | about 40 ps | 18.9 to 43.6 ps in the partition (P13, as P10); 37.1 to 55.0 ps at the top, and partition pins within 26 ps of their targets (T16) | `4_cts_sram_clocks.txt` |
 | partition utilization | 54% at the floorplan | 53.0% at the floorplan, 60.6% in the final layout | `scripts/targets.py`, runs P12 and P13 |
-| channel width | at most 12 um | 11.88 um | `scripts/targets.py`, run T4 |
-| SLVT share | at most 32% of cells | 1.8% partition (1,123 of 62,391, P13), 0.5% top (T4) | `scripts/targets.py`, runs P13 and T4 |
+| channel width | at most 12 um | 11.88 um (c23, c12, c01) | `scripts/targets.py`, run T16 |
+| SLVT share | at most 32% of cells | 1.8% partition (1,123 of 62,391, P13), 1.1% top (830 of 75,205, T16) | `scripts/targets.py`, runs P13 and T16 |
 | partition size, synthesized | 75,000 (1.5 × 50,000) | 49,754 cells | `make partition-synth`, RTL `ea477b5` |
 | top size, synthesized, buffers aside | 45,000 (1.5 × 30,000) | 50,736 (open) | `make top-synth`, RTL `5f9a167` |
 | coverage, lines and branches | 90% | 98.9% and 98.3% | signoff coverage in CI, RTL `5f9a167` |
@@ -70,8 +86,12 @@ The routed partition (run P12), M1 to M6 without vias.
 | partition power and IR drop | as specified | 57.6 mW; IR drop passes (estimate, SRAM powers as specified) | `signoff run`, runs P12 and P13 |
 | scan shift through every chain, partition | all chains, no SRAM enabled | 8 of 8 chains, 1,249 to 1,250 cells each; no SRAM enabled in 1,450 shift cycles | `scripts/scan_shift.py`, runs P12 and P13 |
 | four-state reset, partition | no control output unknown | 4 passed, 0 failed | `scripts/four_state_reset.py --netlist`, runs P12 and P13 |
-| flat timing, both levels | 0, and each crossing path within its budget | estimate only: setup −54.5 ps, hold −114.0 ps at SS and −167.4 ps at FF; 10 of 16 edges fail hold at SS (open) | `scripts/flat_timing.py` on T9's tree and P12's final partition, placement parasitics, `runs/partition_signoff.rst` |
-| top layout, sign-off, scan shift and four-state on the top's final netlist | as specified | not run: no routed top (open) | |
+| flat timing, both levels | 0, and each crossing path within its budget | estimate only, on T9's tree and P12's partition: setup −54.5 ps, hold −114.0 ps at SS and −167.4 ps at FF; 10 of 16 edges fail hold at SS; not yet run on T16's sign-off parasitics (open) | `scripts/flat_timing.py`, placement parasitics, `runs/partition_signoff.rst` |
+| top detailed route | 0 violations | 6,162,309 after one pass, final layout and GDS (open) | run T16, flow `36ff737`, `runs/top_route.rst` |
+| top sign-off, both modes | SIGNOFF PASS | not finished when this README was written: fail lvs, electrical, structure, equiv; no verdict from placement (tool fault); open slack, size; 12 groups pass (open) | `signoff run` on run T16, `runs/top_signoff.rst` |
+| top signed-off timing | 0 | setup −1,399 ps at SS (779 endpoints), hold −541 ps at SS and −441 ps at FF (open) | `signoff run`, run T16 |
+| scan shift through every chain, top | all chains, no SRAM enabled | 8 of 8 chains, 6,397 to 6,402 cells each; none of the 35 SRAMs enabled in 6,602 shift cycles | `scripts/scan_shift.py`, run T16 |
+| four-state reset, top | no control output unknown | 28 passed, 0 failed | `scripts/four_state_reset.py --netlist` on T16's and P13's final netlists |
 
 Open items, each in `signoff/pending` where sign-off judges it:
 
@@ -85,7 +105,8 @@ Open items, each in `signoff/pending` where sign-off judges it:
 - The top's routing: with M7 opened over the partitions (`route_ceiling_layer`)
   the global route still overflows (526,949 in T16), in the channels, where
   the channel logic, its hold buffers and the buses need about twice the 560
-  east-west tracks. TOPDRT
+  east-west tracks. T16's one detailed-route pass left 6,162,309
+  violations, over 90% on M6, V6 and M7 (`runs/top_route.rst`).
 - The top's hold buffers: 13,326 in T16, half of them on paths from the
   partitions' outputs. The taps now land (branches of their own from the
   root, T16), but the register tree's arrival scales by 0.67 from SS to FF,
@@ -94,6 +115,15 @@ Open items, each in `signoff/pending` where sign-off judges it:
   branches whose delay is wire, and partition pins placed over the logic
   they meet, are the next steps (`runs/top_clock_tree.rst`,
   `runs/top_route.rst`).
+- The top's sign-off (T16, not finished when this README was written):
+  sign-off's placement check runs OpenROAD's `check_placement`, which stops
+  with a range error on the top's fence regions, as it does in the flow; that
+  row is pending as a tool fault, and no own legality check stands in for it
+  yet. LVS finds the partition's GDS drawn unlike its abstract and traces
+  nothing; the structure check finds pair_data[63:45] unread, which the
+  interface specification reserves (now allowed, not yet re-run); and the
+  equivalence check finds partition 3's `scan_in` pins joined after
+  synthesis, which the configuration does not yet declare.
 - The top synthesizes to 50,736 logic cells against the 45,000 that the
   size check allows. The planned sizes in the specification follow the
   synthesized design (about 255,000 cells in all, against the first plan's
@@ -111,7 +141,9 @@ Open items, each in `signoff/pending` where sign-off judges it:
   detailed-route pass 21 minutes on 10 (26 GB), its final stage, GDS and
   three timing views 2.3 minutes, its `signoff run` 15.4 minutes on 9
   cores; top placement 5 minutes on 6, its clock tree 15 minutes on 6, its
-  global-route stage 18 to 20 minutes on 5 to 6. TOPTIMES The two levels
+  global-route stage 18 to 20 minutes on 5 to 6, one detailed-route pass
+  2 hours 16 minutes on 14 threads (31.7 GB), its final stage and GDS under
+  a minute, and the project's scan-shift run on it 5 minutes. The two levels
   detail-route one after the other, because of memory.
 
 ## Layout
