@@ -151,7 +151,7 @@ set sram_buffer_delay_ps 65
 # SS. The partition's own registers arrive 338.9 ps after its pin at SS and
 # 193.6 ps at FF, a ratio of 0.57, where the top's tree scales by 0.67, so a
 # lead of 337 ps lands them on the top's registers at SS and launches the
-# partitions' outputs 57 to 89 ps early at FF: 6,376 of the top's 13,326
+# partitions' outputs 57 to 89 ps early at FF: 6,408 of the top's 13,326
 # hold buffers lay on those paths (run T16). At 250 ps the pins arrive
 # 87 ps later at SS, and at FF they land from 34 ps early to 10 ps late
 # against the partitions' registers; the hold buffers fell to

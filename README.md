@@ -23,7 +23,8 @@ test plan in `doc/verification.rst`.
 The design is not signed off. The RTL is frozen at `5f9a167`; the RTL, the
 bench and the model agree bit for bit, and both levels meet the placement
 timing target. Both levels were rebuilt from synthesis on a new machine in
-runs P13 (partition) and T14 to T16 (top), with the flow of `36ff737`.
+runs P13 (partition, flow `e867a24`) and T14 to T17 (top, flows `e867a24` to
+`224253d`).
 The partition has a routed layout and a GDS, and `signoff run` has judged
 it in both modes. Its best route stays P12 (three detailed-route passes,
 10,964 violations, 313 LVS shorts, 755 DRC markers, signed-off setup
