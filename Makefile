@@ -181,6 +181,7 @@ signoff: partition-final partition-abstract top-final
 	  --netlist $(BUILD)/$(PARTITION)/6_final.v --build $(BUILD)/own_checks/four_state_top,four_state_$(TOP))
 	$(call check,python3 scripts/targets.py $(PARTITION) --odb $(BUILD)/$(PARTITION)/6_final.odb,targets_$(PARTITION))
 	$(call check,python3 scripts/targets.py $(TOP) --odb $(BUILD)/$(TOP)/6_final.odb,targets_$(TOP))
+	$(call check,openroad -python -no_splash -exit scripts/legal_placement.py $(BUILD)/$(TOP)/6_final.odb,legal_placement_$(TOP))
 	$(call check,python3 scripts/flat_timing.py,flat_timing)
 	$(call check,python3 scripts/latency_legs.py,latency_legs)
 	@cd $(REPORTS) && failed=0 && for status in *.status; do \

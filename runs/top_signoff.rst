@@ -46,7 +46,10 @@ What they say:
 - LVS could not trace the top: the partition's GDS and its abstract
   disagree, which the next run must take apart.
 - The placement check is a tool fault (``signoff/pending``, reason starting
-  with 'tool:'); no own legality check stands in for it yet.
+  with 'tool:'). ``scripts/legal_placement.py`` stands in for it, and
+  covers only cells on rows, on sites and without overlap: T16's 701,189
+  placed cells pass, P13's 462,144 pass, and it fails on P13 with one hold
+  buffer moved by a tenth of a site.
 - Slew, capacitance and timing follow from the unfinished routing: the
   violations on M6, V6 and M7 are shorts and detours on the nets that
   cross the partitions, and the partitions' outputs reach the top's

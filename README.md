@@ -89,7 +89,7 @@ the partitions show as their abstracts.
 | four-state reset, partition | no control output unknown | 4 passed, 0 failed | `scripts/four_state_reset.py --netlist`, runs P12 and P13 |
 | flat timing, both levels | 0, and each crossing path within its budget | estimate only, on T9's tree and P12's partition: setup −54.5 ps, hold −114.0 ps at SS and −167.4 ps at FF; 10 of 16 edges fail hold at SS; not yet run on T16's sign-off parasitics (open) | `scripts/flat_timing.py`, placement parasitics, `runs/partition_signoff.rst` |
 | top detailed route | 0 violations | 6,162,309 after one pass, final layout and GDS (open) | run T16, flow `36ff737`, `runs/top_route.rst` |
-| top sign-off, both modes | SIGNOFF PASS | not finished when this README was written: fail lvs, electrical, structure, equiv; no verdict from placement (tool fault); open slack, size; 12 groups pass (open) | `signoff run` on run T16, `runs/top_signoff.rst` |
+| top sign-off, both modes | SIGNOFF PASS | not finished when this README was written: fail lvs, electrical, structure, equiv; no verdict from placement (tool fault; the project's own legality check passes); open slack, size; 12 groups pass (open) | `signoff run` on run T16, `runs/top_signoff.rst` |
 | top signed-off timing | 0 | setup −1,399 ps at SS (779 endpoints), hold −541 ps at SS and −441 ps at FF (open) | `signoff run`, run T16 |
 | scan shift through every chain, top | all chains, no SRAM enabled | 8 of 8 chains, 6,397 to 6,402 cells each; none of the 35 SRAMs enabled in 6,602 shift cycles | `scripts/scan_shift.py`, run T16 |
 | four-state reset, top | no control output unknown | 28 passed, 0 failed | `scripts/four_state_reset.py --netlist` on T16's and P13's final netlists |
@@ -119,8 +119,9 @@ Open items, each in `signoff/pending` where sign-off judges it:
 - The top's sign-off (T16, not finished when this README was written):
   sign-off's placement check runs OpenROAD's `check_placement`, which stops
   with a range error on the top's fence regions, as it does in the flow; that
-  row is pending as a tool fault, and no own legality check stands in for it
-  yet. LVS finds the partition's GDS drawn unlike its abstract and traces
+  row is pending as a tool fault, and `scripts/legal_placement.py` stands
+  in (every placed cell on a row, on a site, without overlap: T16's 701,189
+  placed cells pass; it fails on a cell moved by a tenth of a site). LVS finds the partition's GDS drawn unlike its abstract and traces
   nothing; the structure check finds pair_data[63:45] unread, which the
   interface specification reserves (now allowed, not yet re-run); and the
   equivalence check finds partition 3's `scan_in` pins joined after
