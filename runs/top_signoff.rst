@@ -5,25 +5,33 @@ Top sign-off
 final database and GDS (one detailed-route pass, 6,162,309 router
 violations, P13's partition merged in), both modes, with extracted
 parasitics, started at commit ``224253d`` plus the final stage's fix.
-It is the top's first sign-off run on a layout. The groups that it had
-judged when this record was written, in the order it reported them (about
-15 minutes in on 12 cores):
+It is the top's first sign-off run on a layout. After 23.7 minutes on 12
+cores the machine's memory ran out and the kernel stopped the run (its
+own process held 14.6 GB, beside a detailed route's worth of layout
+checks), before drc and routing had reported and before a verdict; the
+routing check alone would have had the router's 6,162,309 violations to
+read. What it had judged:
 
 .. code-block:: text
 
    PASS   lock, bench, design, crossings, coverage, grid, gatesim, power,
-          mutants, parasitics, corners, macros
+          mutants, parasitics, corners, macros, exceptions, constrained, sdc
    OPEN   size        50,728 cells against 45,000 (a pending row)
    OPEN   slack       (a pending row; figures below)
    FAIL   structure   19 unread inputs, pair_data[63:45]
-   FAIL   equiv       8 of 1,361 partition inputs differ from synthesis:
-                      u_partition_3/scan_in[0] to [7]
+   FAIL   equiv, rtl  8 of 1,361 partition inputs differ from synthesis and
+                      from the RTL: u_partition_3/scan_in[0] to [7]
    FAIL   lvs         the GDS's qeq_partition is not drawn as in its
                       library, so the connections were not traced
    FAIL   electrical  3,445 pins over the 0.32 ns slew limit at SS (worst
                       3.15 ns), 21 over their capacitance limits
+   FAIL   clocks      port skew 222.4 ps at SS against 55.6 ps (465 of 1,002
+                      port registers over)
+   FAIL   ir          4.69% drop on VDD and 4.49% on VSS against 2%, at the
+                      north cap (estimate: SRAM powers as specified)
    ERROR  placement   check_placement gave no verdict: it stops with a
                       range error on the top's fence regions
+   not reported: drc, routing
 
 Timing, with the slow corner's setup and hold at every corner:
 

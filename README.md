@@ -41,10 +41,11 @@ their east-west tracks: its global route is handed on with 526,949 of
 overflow. That route went through one detailed-route pass (2 hours 16
 minutes on 14 threads) to a final layout and a GDS merged with P13's (run
 T16): 6,162,309 router violations, over 90% of them on M6, V6 and M7, where
-M7 alone crosses the partitions. `signoff run` has started on that layout,
-the top's first: of the groups judged when this README was written, lvs,
-electrical, structure and equivalence fail, placement gives no verdict (a
-tool fault, pending as 'tool:'), and slack is open at −1,399 ps setup and
+M7 alone crosses the partitions. `signoff run` on that layout, the top's first,
+ran out of memory after 23.7 minutes, before drc and routing and before a
+verdict: lvs, electrical, clocks, IR drop, structure, equivalence and the
+RTL check fail, placement gives no verdict (a tool fault, pending as
+'tool:'), and slack is open at −1,399 ps setup and
 −541 ps hold at SS (`runs/top_signoff.rst`). Scan shift and the four-state
 run pass on the top's final netlists. A shorter lead for the
 partitions' clock pins (250 ps for 337, T17, flow `224253d`) then cut the
@@ -89,7 +90,7 @@ the partitions show as their abstracts.
 | four-state reset, partition | no control output unknown | 4 passed, 0 failed | `scripts/four_state_reset.py --netlist`, runs P12 and P13 |
 | flat timing, both levels | 0, and each crossing path within its budget | estimate only, on T9's tree and P12's partition: setup −54.5 ps, hold −114.0 ps at SS and −167.4 ps at FF; 10 of 16 edges fail hold at SS; not yet run on T16's sign-off parasitics (open) | `scripts/flat_timing.py`, placement parasitics, `runs/partition_signoff.rst` |
 | top detailed route | 0 violations | 6,162,309 after one pass, final layout and GDS (open) | run T16, flow `36ff737`, `runs/top_route.rst` |
-| top sign-off, both modes | SIGNOFF PASS | not finished when this README was written: fail lvs, electrical, structure, equiv; no verdict from placement (tool fault; the project's own legality check passes); open slack, size; 12 groups pass (open) | `signoff run` on run T16, `runs/top_signoff.rst` |
+| top sign-off, both modes | SIGNOFF PASS | no verdict: the run ran out of memory before drc and routing; fail lvs, electrical, clocks, ir, structure, equiv, rtl; no verdict from placement (tool fault; the project's own legality check passes); open slack, size; 15 groups pass (open) | `signoff run` on run T16, `runs/top_signoff.rst` |
 | top signed-off timing | 0 | setup −1,399 ps at SS (779 endpoints), hold −541 ps at SS and −441 ps at FF (open) | `signoff run`, run T16 |
 | scan shift through every chain, top | all chains, no SRAM enabled | 8 of 8 chains, 6,397 to 6,402 cells each; none of the 35 SRAMs enabled in 6,602 shift cycles | `scripts/scan_shift.py`, run T16 |
 | four-state reset, top | no control output unknown | 28 passed, 0 failed | `scripts/four_state_reset.py --netlist` on T16's and P13's final netlists |
@@ -116,8 +117,10 @@ Open items, each in `signoff/pending` where sign-off judges it:
   branches whose delay is wire, and partition pins placed over the logic
   they meet, are the next steps (`runs/top_clock_tree.rst`,
   `runs/top_route.rst`).
-- The top's sign-off (T16, not finished when this README was written):
-  sign-off's placement check runs OpenROAD's `check_placement`, which stops
+- The top's sign-off (T16) ran out of memory before drc and routing; port
+  skew (222 ps at SS against 56 ps) and IR drop (4.7% against 2%) fail
+  besides the routing's consequences. Sign-off's placement check runs
+  OpenROAD's `check_placement`, which stops
   with a range error on the top's fence regions, as it does in the flow; that
   row is pending as a tool fault, and `scripts/legal_placement.py` stands
   in (every placed cell on a row, on a site, without overlap: T16's 701,189
