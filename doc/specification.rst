@@ -201,8 +201,9 @@ Top units
        status
    * - reduction unit
      - ``qeq_reduction_unit``, ``qeq_channel_stage``
-     - gathers the partials through the channel stages, adds them in the
-       north cap, drives the north link, takes the chip totals
+     - gathers the partials through the channel stages, which add them in
+       bytes, resolves the sum in the north cap, drives the north link,
+       takes the chip totals
    * - dividers
      - ``qeq_divider``
      - two, for systems s and t, radix-4 SRT with a carry-save remainder and
@@ -258,15 +259,22 @@ count of 2 needs two reads a word, so the start phase takes about 700 cycles
 of each step.
 
 The reduction unit gathers the partials on their way north and adds them
-in the north cap, because a cycle that crosses a partition on M7 has no room
-left for a 64-bit carry chain. Partition 3 drives its beat from a register
-at its pins, so channel c23 passes it straight on and c12 lands it after one
-crossing. The stages in c12 and c01 register their own partition's beat and
-pass it north beside the beats landed from below, with no logic between the
-landing registers. In the north cap the four beats are landed, compressed
-to a sum and a carry vector, and added as two 32-bit halves over two
-cycles, low half first. An output register drives ``reduce_out_data``. The
-up leg from the last partial at a ``pt_`` port to the north port is five
+as they pass. A cycle that crosses a partition on M7 has no room left for a
+64-bit carry chain, so each channel adds in bytes: the partial sum travels
+as 32 byte sums with the carry out of each byte beside them (288 bits), and
+a stage adds its own partition's byte, the landed byte and the landed carry
+out of the byte below in the same 64-bit lane, which keeps every carry
+within a byte in the cycle that crosses the next partition. The carry out
+of a lane's top byte is dropped, since every sum is taken modulo 2^64 in its
+lane. Partition 3 drives its beat from a register at its pins, so channel
+c23 passes it straight on as byte sums with no carries, and c12 lands it
+after one crossing. The stages in c12 and c01 register their own
+partition's beat, land the partial sum from below with no logic in front of
+the landing registers, and send the byte-wise sum north. In the north cap
+partition 0's beat, the byte sums from c01 and their carries are landed,
+compressed to a sum and a carry vector, and added as two 32-bit halves over
+two cycles, low half first. An output register drives
+``reduce_out_data``. The up leg from the last partial at a ``pt_`` port to the north port is five
 cycles at most, against the limit of six.
 
 Each divider captures its operands in the start cycle, normalizes the
@@ -693,9 +701,14 @@ afford, and the remaining hold buffers are counted in the cell budget.
 RTL freeze
 ----------
 
-The RTL is frozen at commit ``5f9a167``: the files under ``rtl/`` are those
-of that commit. The placed, clock-tree and routing runs of both levels that
-followed called for no RTL change. A later change to ``rtl/`` needs a reason
-from a timing or sign-off report, a review finding or a failing test, named
-in its commit message, and the coverage and mutant checks in CI hold it to
-the same bench.
+The RTL was frozen at commit ``5f9a167``. One change followed, with a
+reason from the top's global-route congestion report: the partial sums
+travelled north unadded, 768 bits over partition 0 and 512 over partition
+1, and their landing registers filled channels c01 and c12, where the
+global route overflowed most. The channels now add the partials in bytes as
+they pass (above), which leaves 288 bits over every partition, with the
+same latency and the same sums. The files under ``rtl/`` are frozen at the
+commit that makes that change, as the README names it. A later change to
+``rtl/`` needs a reason from a timing or sign-off report, a review finding
+or a failing test, named in its commit message, and the coverage and mutant
+checks in CI hold it to the same bench.

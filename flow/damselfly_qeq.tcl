@@ -125,6 +125,12 @@ set repair_passes 200
 # other nets here, it spread buffers over the partitions that the channel
 # fences could not take (DPL-0017).
 set buffer_scan_enable 0
+# With the partial sums added in the channels, the adders in c12 and c01
+# drive the nets that cross partitions 1 and 0, and the placement repair
+# buffered 8,830 nets where the flops had driven them before (6,906). Those
+# buffers all joined the channels at the x where the repair left them, and
+# the default window of 27 um could not legalize channel c01 (DPL-0017).
+set place_displacement {1500 300}
 
 # Clock tree
 set min_clock_layer M4

@@ -31,7 +31,15 @@ if {$buffer_scan_enable} {
 repair_design -buffer_gain 0
 set_case_analysis 0 [get_ports scan_en]
 join_fences
-detailed_placement
+# A level with fences may give a wider legalization window (um), since the
+# repair buffers of a net that crosses a partition all move to the nearest
+# channel at the x where the router left them.
+if {[info exists place_displacement]} {
+  set legal_window [list -max_displacement $place_displacement]
+} else {
+  set legal_window {}
+}
+detailed_placement {*}$legal_window
 
 # Setup
 # The passes are bounded, so that a design far from closure can't keep the
@@ -40,7 +48,7 @@ detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin_ps -max_passes $repair_passes
 join_fences
-detailed_placement
+detailed_placement {*}$legal_window
 optimize_mirroring
 
 # check_placement stops with a range error on a design with fence regions,

@@ -85,15 +85,17 @@ module damselfly_qeq
   logic [1:0]            rv_ready_c12;
   logic [0:0]            rv_ready_c01;
 
-  // Partial sums
+  // Partial sums, each on its way north as 32 byte sums and their carries
+  // (qeq_channel_stage)
+  localparam int PARTIAL_W = 256 + 32;
   logic [3:0]            pt_valid;
   logic [3:0][255:0]     pt_data;
   logic                  beats_c23_valid;
-  logic [255:0]          beats_c23_data;
+  logic [PARTIAL_W-1:0]  beats_c23_data;
   logic                  beats_c12_valid;
-  logic [511:0]          beats_c12_data;
+  logic [PARTIAL_W-1:0]  beats_c12_data;
   logic                  beats_c01_valid;
-  logic [767:0]          beats_c01_data;
+  logic [PARTIAL_W-1:0]  beats_c01_data;
 
   // Control between the caps
   logic [SOUTH_CONTROL_W-1:0] south_control [4];
@@ -300,7 +302,7 @@ module damselfly_qeq
   // Channels
   qeq_channel_stage #(
     .NORTH_PARTITIONS (1),
-    .LOWER_BEATS      (2),
+    .LOWER            (1'b1),
     .SOUTH_CONTROL_W  (SOUTH_CONTROL_W),
     .NORTH_CONTROL_W  (NORTH_CONTROL_W)
   ) u_channel_c01 (
@@ -347,7 +349,7 @@ module damselfly_qeq
 
   qeq_channel_stage #(
     .NORTH_PARTITIONS (2),
-    .LOWER_BEATS      (1),
+    .LOWER            (1'b1),
     .SOUTH_CONTROL_W  (SOUTH_CONTROL_W),
     .NORTH_CONTROL_W  (NORTH_CONTROL_W)
   ) u_channel_c12 (
@@ -394,7 +396,7 @@ module damselfly_qeq
 
   qeq_channel_stage #(
     .NORTH_PARTITIONS (3),
-    .LOWER_BEATS      (0),
+    .LOWER            (1'b0),
     .SOUTH_CONTROL_W  (SOUTH_CONTROL_W),
     .NORTH_CONTROL_W  (NORTH_CONTROL_W)
   ) u_channel_c23 (

@@ -1,18 +1,23 @@
 // Registers in one channel between two partitions: buses passing through,
 // the reset pipeline, and the partial-sum stage for the partition below.
 // Every north-south bus crosses a partition on M7 in one cycle and is caught
-// here. The stages in c12 and c01 pass their own partition's beat north beside
-// the beats from below. Partition 3 drives its beat from a register at its
-// pins, so c23 passes it straight on and c12 lands it after one crossing.
+// here. The stages in c12 and c01 add their own partition's beat to the
+// partial sum landed from below, byte by byte, on the way to the next
+// crossing: each byte's carry travels beside the sums and enters the byte
+// above in the next stage, so no carry runs further than a byte in a cycle
+// that also crosses a partition. Partition 3 drives its beat from a register
+// at its pins, so c23 passes it straight on and c12 lands it after one
+// crossing.
 module qeq_channel_stage
   import qeq_pkg::*;
 #(
   parameter int NORTH_PARTITIONS = 1,
-  parameter int LOWER_BEATS = 1,
+  parameter bit LOWER = 1'b1,
   parameter int SOUTH_CONTROL_W = 1,
   parameter int NORTH_CONTROL_W = 1,
-  localparam int LOWER_W = 256 * ((LOWER_BEATS > 0) ? LOWER_BEATS : 1),
-  localparam int BEATS_W = 256 * (LOWER_BEATS + 1)
+  // A partial sum on its way north: four 64-bit lanes held as 32 byte sums
+  // in bits 255:0 and the carry out of each byte in bits 287:256
+  localparam int PARTIAL_W = 256 + 32
 ) (
   input  logic clk,
 
@@ -53,14 +58,14 @@ module qeq_channel_stage
   output logic [NORTH_PARTITIONS-1:0]         rv_ready_out,
 
   // Partial sums, travelling north
-  input  logic               pt_valid,
-  input  logic [255:0]       pt_data,
+  input  logic                 pt_valid,
+  input  logic [255:0]         pt_data,
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic               lower_valid,
-  input  logic [LOWER_W-1:0] lower_data,
+  input  logic                 lower_valid,
+  input  logic [PARTIAL_W-1:0] lower_data,
   /* verilator lint_on UNUSEDSIGNAL */
-  output logic               beats_valid,
-  output logic [BEATS_W-1:0] beats_data,
+  output logic                 beats_valid,
+  output logic [PARTIAL_W-1:0] beats_data,
 
   // Control between the caps
   input  logic [SOUTH_CONTROL_W-1:0] south_control_in,
@@ -123,9 +128,17 @@ module qeq_channel_stage
   end
 
   // Partial sums
-  if (LOWER_BEATS > 0) begin : g_stage
+  // Each byte adds the beat's byte, the landed sum's byte and the carry that
+  // the landed sum holds out of the byte below in the same 64-bit lane. The
+  // carry out of a lane's top byte leaves the lane, since every sum is
+  // taken modulo 2^64 in its lane, and nothing reads it.
+  if (LOWER) begin : g_stage
+    logic                 both_valid;
+    logic [255:0]         own_data;
+    logic [PARTIAL_W-1:0] landed_data;
+
     qeq_partial_stage #(
-      .LOWER_BEATS (LOWER_BEATS)
+      .PARTIAL_W (PARTIAL_W)
     ) u_stage (
       .clk         (clk),
       .rst_n       (reset_n_out),
@@ -133,12 +146,22 @@ module qeq_channel_stage
       .pt_data     (pt_data),
       .lower_valid (lower_valid),
       .lower_data  (lower_data),
-      .beats_valid (beats_valid),
-      .beats_data  (beats_data)
+      .both_valid  (both_valid),
+      .own_data    (own_data),
+      .landed_data (landed_data)
     );
+
+    always_comb begin
+      for (int k = 0; k < 32; k++) begin
+        {beats_data[256 + k], beats_data[8*k +: 8]} =
+            {1'b0, own_data[8*k +: 8]} + {1'b0, landed_data[8*k +: 8]}
+            + 9'((k % 8 == 0) ? 1'b0 : landed_data[256 + k - 1]);
+      end
+    end
+    assign beats_valid = both_valid;
   end else begin : g_feed
     assign beats_valid = pt_valid;
-    assign beats_data = pt_data;
+    assign beats_data = {32'b0, pt_data};
   end
 
 endmodule

@@ -1,17 +1,21 @@
-// North-cap end of the reduction: partition 0's stage, the sum of the four
-// beats and the north link registers. The four beats are compressed to a sum
-// and a carry vector and the low half of each 64-bit sum is added in one
-// cycle, and the high halves in the next, because a 64-bit carry chain does
-// not fit in one cycle.
-module qeq_reduction_unit (
+// North-cap end of the reduction: partition 0's stage, the last sum and the
+// north link registers. Partition 0's beat, the byte sums from c01 and their
+// carries are compressed to a sum and a carry vector, and the low half of
+// each 64-bit sum is added in one cycle and the high halves in the next,
+// because a 64-bit carry chain does not fit in one cycle.
+module qeq_reduction_unit #(
+  // The partial sum from c01: byte sums in bits 255:0 and byte carries in
+  // bits 287:256 (qeq_channel_stage)
+  localparam int PARTIAL_W = 256 + 32
+) (
   input  logic         clk,
   input  logic         rst_n,
 
   // Partition 0 and the stage in c01
   input  logic         pt_valid,
   input  logic [255:0] pt_data,
-  input  logic         lower_valid,
-  input  logic [767:0] lower_data,
+  input  logic                 lower_valid,
+  input  logic [PARTIAL_W-1:0] lower_data,
 
   // Sequencer side
   input  logic         forward,
@@ -27,14 +31,15 @@ module qeq_reduction_unit (
   input  logic [255:0] reduce_in_data
 );
 
-  logic          beats_valid;
-  logic [1023:0] beats;
-  logic [255:0]  first_sum;
-  logic [255:0]  first_majority;
-  logic [255:0]  first_carry;
-  logic [255:0]  second_sum;
-  logic [255:0]  second_majority;
-  logic [255:0]  second_carry;
+  logic                 beats_valid;
+  logic [255:0]         own_data;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [PARTIAL_W-1:0] landed_data;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [255:0]         byte_carry;
+  logic [255:0]         second_sum;
+  logic [255:0]         second_majority;
+  logic [255:0]         second_carry;
   logic          low_valid;
   logic [127:0]  low_sum;
   logic [3:0]    low_carry;
@@ -45,7 +50,7 @@ module qeq_reduction_unit (
   logic          reset_n_previous;
 
   qeq_partial_stage #(
-    .LOWER_BEATS (3)
+    .PARTIAL_W (PARTIAL_W)
   ) u_stage (
     .clk         (clk),
     .rst_n       (rst_n),
@@ -53,24 +58,29 @@ module qeq_reduction_unit (
     .pt_data     (pt_data),
     .lower_valid (lower_valid),
     .lower_data  (lower_data),
-    .beats_valid (beats_valid),
-    .beats_data  (beats)
+    .both_valid  (beats_valid),
+    .own_data    (own_data),
+    .landed_data (landed_data)
   );
 
-  // Four beats to a sum and a carry vector, two full-adder levels, with each
-  // carry shifted up within its own 64-bit lane
-  assign first_sum = beats[255:0] ^ beats[511:256] ^ beats[767:512];
-  assign first_majority = (beats[255:0] & beats[511:256]) | (beats[255:0] & beats[767:512])
-                        | (beats[511:256] & beats[767:512]);
-  assign second_sum = first_sum ^ first_carry ^ beats[1023:768];
-  assign second_majority = (first_sum & first_carry) | (first_sum & beats[1023:768])
-                         | (first_carry & beats[1023:768]);
+  // The byte carries from c01 as a vector: each enters the lowest bit of the
+  // byte above it in its 64-bit lane, and a lane's top carry leaves it
+  always_comb begin
+    byte_carry = '0;
+    for (int k = 0; k < 32; k++)
+      if (k % 8 != 7)
+        byte_carry[8*k + 8] = landed_data[256 + k];
+  end
+
+  // The beat, the byte sums and the byte carries to a sum and a carry vector,
+  // one full-adder level, with each carry shifted up within its own lane
+  assign second_sum = own_data ^ landed_data[255:0] ^ byte_carry;
+  assign second_majority = (own_data & landed_data[255:0]) | (own_data & byte_carry)
+                         | (landed_data[255:0] & byte_carry);
 
   always_comb begin
-    for (int n = 0; n < 4; n++) begin
-      first_carry[64*n +: 64] = {first_majority[64*n +: 63], 1'b0};
+    for (int n = 0; n < 4; n++)
       second_carry[64*n +: 64] = {second_majority[64*n +: 63], 1'b0};
-    end
   end
 
   // Low halves
