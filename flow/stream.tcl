@@ -10,8 +10,9 @@ exec python3 $::env(FLOW_HOME)/util/generate_klayout_tech.py --template $klayout
   --output $build/klayout.lyt --lef-files $tech_lef {*}$cell_lefs {*}$sram_lefs {*}$block_lefs \
   --reference-dir [file normalize $build] >@ stdout 2>@ stderr
 
-# The SRAMs have no layout in the platform and stay empty cells
-set ::env(GDS_ALLOW_EMPTY) {fakeram.*}
+# The SRAMs have no layout in the platform and stay empty cells. A block's
+# GDS is read before the kit's cells, and a cell already drawn is not drawn
+# again (flow/merge_gds.py), so the block stays as its own GDS draws it.
 exec klayout -zz -rd design_name=$top_module -rd in_def=$build/6_final.def \
-  -rd in_files=[join [concat $cell_gds $block_gds]] -rd seal_file= -rd out_file=$build/6_final.gds \
-  -rd tech_file=$build/klayout.lyt -rd layer_map= -r $::env(FLOW_HOME)/util/def2stream.py >@ stdout 2>@ stderr
+  -rd block_files=[join $block_gds] -rd cell_files=[join $cell_gds] -rd allow_empty=fakeram.* \
+  -rd out_file=$build/6_final.gds -rd tech_file=$build/klayout.lyt -r flow/merge_gds.py >@ stdout 2>@ stderr
