@@ -11,9 +11,12 @@ and via would be drawn twice and the block would no longer be drawn as in
 its own GDS. Here every cell that the DEF names, apart from its vias and
 the level itself, is emptied and made a ghost cell, and each file is read
 with cells of a name already drawn skipped: a ghost cell takes the first
-layout that comes for it, the blocks' first, then the kit's cells.
+layout that comes for it, the blocks' first, then the kit's cells. A block's
+cell that the DEF draws otherwise under the same name (a via) is renamed in
+the block first.
 """
 
+import os
 import re
 import sys
 
@@ -42,9 +45,39 @@ for cell in layout.each_cell():
     cell.clear()
     cell.ghost_cell = True
 
+
+
+def drawn_alike(one, other):
+    """Whether two cells draw the same merged shapes on every layer."""
+    numbers = {(info.layer, info.datatype) for cell in (one, other) for info in cell.layout().layer_infos()}
+    for number in numbers:
+        shapes = [kdb.Region(cell.begin_shapes_rec(cell.layout().layer(*number))) for cell in (one, other)]
+        if not (shapes[0] ^ shapes[1]).is_empty():
+            return False
+    return True
+
+
 options = kdb.LoadLayoutOptions()
 options.cell_conflict_resolution = kdb.LoadLayoutOptions.SkipNewCell
-for path in block_files + cell_files:
+for number, path in enumerate(block_files):
+    # A via of the block may share its name with one of the level's DEF and
+    # be drawn otherwise (pdngen names vias by their cut counts, not their
+    # pitch): such a cell is renamed in the block before it is read.
+    block = kdb.Layout()
+    block.read(path)
+    renamed = []
+    for cell in block.each_cell():
+        mine = layout.cell(cell.name)
+        if mine is not None and not mine.is_ghost_cell() and not drawn_alike(mine, cell):
+            renamed.append(cell.name)
+            cell.name = f"{cell.name}_{block.top_cell().name}"
+    if renamed:
+        print(f"merge_gds: {path}: renamed {len(renamed)} cells drawn unlike the level's: {' '.join(renamed)}")
+        path = f"{out_file}.block{number}.gds"
+        block.write(path)
+    print(f"merge_gds: reading {path}")
+    layout.read(path, options)
+for path in cell_files:
     print(f"merge_gds: reading {path}")
     layout.read(path, options)
 
@@ -69,3 +102,6 @@ if errors:
     sys.exit(f"merge_gds: {errors} errors")
 result.write(out_file)
 print(f"merge_gds: wrote {out_file}")
+for number in range(len(block_files)):
+    if os.path.exists(f"{out_file}.block{number}.gds"):
+        os.remove(f"{out_file}.block{number}.gds")
