@@ -281,6 +281,28 @@ views and is an estimate.
      - 442,869
      - not run
      - see record
+   * - T18
+     - ``ac7bf81``
+     - top
+     - partial sums added in the channels; placement, T17's tree on P13's
+       final views, global route with its overflow handed on
+     - −1.5 placed, −4.5 after the tree, −159.7 on detour routes
+     - −8.5 after the tree, −41,999.9 on detour routes
+     - −6.1 after the tree, −143.1 on detour routes
+     - 634,085
+     - not run
+     - 58,523 placed
+   * - T18b
+     - ``ac7bf81``
+     - top
+     - T18's placement, partitions' lead 140 ps, global route with its
+       overflow handed on
+     - −2.7 after the tree, −256.4 on detour routes
+     - −4.6 after the tree, −18,094.4 on detour routes
+     - −2.8 after the tree, −163.4 on detour routes
+     - 549,178
+     - not run
+     - see record
 
 The flow scripts of these runs are those of ``c3d8a0d``, apart from comment
 wording and the top's grid and macro scripts, which changed after T1. P3 was
@@ -304,6 +326,9 @@ changed, since that touches only detailed routing), T14 the same on P13's
 early views, and T16 the clock-tree stage of ``36ff737`` and global
 routing on the same early views, then detailed routing and the final
 stage with P13's final views; T17 the stages of ``224253d`` to global
-route, on the same views. Pictures of P3 and T4
+route, on the same views. T18 ran the RTL of ``ac7bf81`` through the
+stages of that commit to global route, and T18b the clock-tree and
+global-route stages again with the lead changed, both on P13's final
+views. Pictures of P3 and T4
 are ``qeq_partition_placed.png`` and ``damselfly_qeq_placed.png``, and of
 the routed P12 ``qeq_partition_routed.png``.

@@ -302,7 +302,7 @@ saved database:
 
    * - run
      - hold buffers, all
-     - in the channels c01, c12, c23
+     - in the channels c23, c12, c01
      - from partition outputs
      - setup, hold after the tree (ps)
      - global-route overflow
@@ -323,3 +323,69 @@ The hold repair stopped at −30.6 ps in its second round (RSZ-0064) on a
 path from channel c23's control registers to c12's, which the next stage's
 repair or an ECO must take. T17 is taken into the flow; its tree has not
 been routed yet.
+
+T18 and T18b: the final views
+-----------------------------
+
+T18 is the RTL of ``ac7bf81`` (the channels add the partial sums, see
+``top_route.rst``) placed and given T17's tree, timed against P13's final
+views instead of its early ones. Those views give the partition's outputs
+a clock-to-output of 259 ps at SS and 149 ps at FF (median over the
+outputs, smallest load), and its inputs a hold requirement of 108 ps at SS
+and 65 ps at FF (median; 137 and 83 ps at most), all from the clock pin.
+The early views had put the partition's registers 339 ps behind the pin at
+SS. With T17's lead of 250 ps the partitions' outputs launched well before
+the top's registers took them at FF: hold repair started at −167.1 ps (an
+``own_data`` register of channel c12) and inserted 15,061 buffers, 18,782
+cells named as hold buffers in all, 7,899 of them in the channels
+(c23 1,804, c12 5,177, c01 918).
+
+T18b ran the same stage (7 threads, 17.7 minutes) with a lead of 140 ps.
+Repair started at −146.9 ps and inserted 9,439 buffers (13,426 in all;
+c23 576, c12 2,854, c01 521); the tree ends at setup −2.7 ps and hold
+−2.8 ps. The pad rounds left every partition pin 19 to 32 ps before its
+target (598.5 ps against 617.5 for partition 0, 585.3 for partition 3),
+with taps still changing in the fourth and last round.
+
+Where the hold buffers come from, traced from each buffer back to the
+first cell that is not one:
+
+.. code-block:: text
+
+   region      hold buffers   first sources
+   north cap          5,941   reduce_in_data ports 1,601, partition 0 1,260
+   south cap          3,534   link_in_data ports 546, partition 3 489
+   c12                2,854   partition 2 1,348, partition 1 238
+   c23                  576   partition 3 168, partition 2 112
+   c01                  521   c01's own db_data registers 195, partition 1 26
+
+The registers that a partition meets do not arrive together. Measured on
+T18b's database in a session for each corner, over the top's registers that
+capture a partition's outputs and those that launch its inputs:
+
+.. code-block:: text
+
+   corner  partition  pin     capture regs  launch regs
+   SS      0          598.5   798.1 (962)   756.6 (255)
+   SS      1          593.5   714.2 (962)   768.0 (255)
+   SS      2          588.3   779.4 (962)   747.0 (255)
+   SS      3          585.3   802.1 (1044)  746.4 (255)
+   FF      0          378.8   534.6         500.2
+   FF      1          355.9   468.1         511.8
+   FF      2          335.3   521.6         494.6
+   FF      3          353.3   539.0         494.5
+
+Partition 1's outputs are captured 65 ps earlier than partition 2's, which
+is why c01 needed 26 buffers for them and c12 1,348. And the pins' branches
+scale by 0.57 to 0.63 from SS to FF, their delay being mostly the pads'
+cells, where the registers that they meet scale by 0.65 to 0.69: a pin set
+for hold at SS lands 40 to 70 ps early at FF. With the views' figures and
+the 5% derates, partition 2's pin has a window of 560 to 620 ps at SS and
+403 to 416 ps at FF, which no single pin arrival meets on a branch that
+scales by 0.57; partition 1's, 603 to 641 ps at SS, it does.
+
+T18c, started from T18b's placement, therefore leads each partition's pin
+from the registers that it meets (``block_clock_reference local`` in
+``flow/cts.tcl``: the mean of the capture registers' and the launch
+registers' arrivals) by 115 ps, the middle of the windows above, and gives
+the pads eight rounds to land.

@@ -210,3 +210,44 @@ reported and left to sign-off there (``flow/finish.tcl``); the stage took
 20 seconds and the GDS, merged with P13's, 30 seconds
 (341 MB, no orphan cells). The picture is ``damselfly_qeq_routed.png``
 (M1 to M6 without vias; the partitions show as their abstracts).
+
+T18: the partial sums added in the channels
+-------------------------------------------
+
+T17's congestion report put the overflow in channels c01 and c12 and over
+partitions 0 and 1, and the buses listed most often in c01 were the partial
+sums (``beats_c12_data`` in 2,483 of the 20,000 listed edges' net lists,
+``beats_c01_data`` in 1,320): 768 bits crossed partition 0 and 512
+partition 1 unadded, and c01 and the north cap landed them all. The RTL of
+``ac7bf81`` adds them in the channels byte by byte as they pass (the
+specification's reduction unit): 288 bits cross each partition, with the
+same latency and the same sums. Synthesis gave 53,466 top cells against
+55,446, with 712 fewer flip-flops; placement (flow of ``ac7bf81``, 6
+threads) ended at WNS −1.5 ps, 58,523 cells, an SLVT share of 0.3%. The
+placement repair buffered 8,830 nets (6,906 before), since adders, not
+flip-flops, now drive the nets that cross partitions 0 and 1, and the
+default 27 um legalization window could not fit their buffers into c01
+(DPL-0017); the top's placement now legalizes in the window that its
+clock tree uses.
+
+Global route, eight overflow passes, overflow handed on, on P13's final
+views:
+
+.. code-block:: text
+
+   run    lead     hold buffers  overflow  M2      M4      M5      M6       M7       setup    hold
+   T17    250 ps   9,516         442,869   30,842  38,074  102,891  97,979  123,983  -364.8   -151.1
+   T18    250 ps   18,782        634,085   70,261  83,153  106,573  204,806 119,829  -159.7   -143.1
+   T18b   140 ps   13,426        549,178   55,483  67,663  98,163   164,608 115,228  -256.4   -163.4
+
+(T17 on P13's early views; setup and hold in ps on the global routes'
+parasitics.) The sums did what they were for where they were added: in the
+20,000 listed edges, the overflow in c01 fell from 8,353 to 7,905, the
+vertical overflow over partition 0 from 6,695 to 3,690, and the partial-sum
+nets all but left c01's lists (203 mentions). But the final views brought
+more hold buffers, and c12, which now holds the adders and 2,854 hold
+buffers (1,176 in T17), rose from 6,884 to 12,792, with the detours over
+partitions 1 and 2 that follow. The total is worse than T17's. Neither tree
+went to detailed routing: the global route is far from free of overflow,
+and the hold buffers are the first thing to take out of the channels
+(``top_clock_tree.rst``, T18c).

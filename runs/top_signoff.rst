@@ -68,5 +68,75 @@ The project's own checks on T16's final netlists: the scan shift passes
 through all 8 chains (6,397 to 6,402 cells each, no SRAM of the 35 enabled
 in 6,602 shift cycles, 283 s), the four-state reset run passes (28 passed,
 0 failed), and ``scripts/targets.py`` reads 11.88 um for each channel and an
-SLVT share of 1.1% (830 of 75,205 cells). The flat timing script has not
-run on the signed-off parasitics of both levels yet.
+SLVT share of 1.1% (830 of 75,205 cells).
+
+Second run on T16
+-----------------
+
+``signoff run signoff/damselfly_qeq.toml -j 6 --record`` on the same layout
+(signoff 1.6d, configuration of ``f96e7ed``) ran out of memory too, after
+24.6 minutes: the kernel stopped sign-off's own process (14.9 GB) while the
+drc check's KLayout windows (up to 9 GB each) and a routing tile (16 GB)
+were running. It had judged the same items as the first run, with the same
+figures, and more: structure passes now that the reserved pair bits are
+allowed; placement gives no verdict again (the same range error, so the
+'tool:' row stands); and the drc check had finished 8 of the deck's 356
+windows (a fifth of the die's 10 um windows), each taking 3 to 4 minutes.
+At that rate drc alone needs about 20 core-hours on this layout.
+
+The equivalence and RTL checks fail on partition 3's ``scan_in`` pins, which
+the top's stitching joins to the end of its own segment, where the RTL joins
+them to the ``scan_in`` ports. ``[[inserted]]`` takes ports only: naming
+``u_partition_3/scan_in*`` there stops the run ("matches no port of the
+final netlist"). Both rows are now 'tool:' rows, with the project's scan
+shift run, which shifts through each chain from the top's segment into
+partition 3, standing in.
+
+LVS and the GDS merge
+---------------------
+
+LVS found the top GDS's ``qeq_partition`` drawn unlike the partition's own
+GDS, and then traced nothing. The platform's merge script reads the DEF and
+every GDS into one layout, where cells of one name add up: each standard
+cell that the partition's GDS holds came in twice (layer 2: 9,243,560
+shapes in the top's copy of the partition against 4,621,780 in its own),
+and the via ``VIA_VIA45_1_2_58_58``, which both levels' grids use under one
+name with different cut pitches, took the shapes of both. The project's own
+merge (``flow/merge_gds.py``) empties the DEF's cells as ghost cells, reads
+the partition's GDS and then the kit's with a cell already drawn skipped,
+and renames a block's cell that the top draws otherwise. T16's DEF streamed
+again so holds a ``qeq_partition`` whose merged shapes equal the partition
+GDS's on every layer (exclusive-or empty).
+
+``signoff run --only lvs`` on that GDS (its own ``--out``, so no verdict)
+then passed the cell comparison and went on to trace the layout, but its
+process grew to 43.5 GB within two minutes and the kernel stopped it: the
+top's connectivity, with the four partitions' drawn contents and T16's
+shorts, does not fit in this machine's 47 GB. The top's LVS has therefore
+not given a result.
+
+Flat timing on the sign-off parasitics
+--------------------------------------
+
+``scripts/flat_timing.py --worst 3`` on T16's and P13's sign-off netlists
+and extracted SPEFs (the second run's ``parasitics/``), one OpenSTA session a
+corner, 184 s:
+
+.. code-block:: text
+
+   corner check      WNS ps       TNS ps unannotated  result
+   SS     setup     -1399.1    -108577.2           0  FAIL
+   SS     hold       -311.1    -146135.0           0  FAIL
+   FF     hold       -291.3    -254715.1           0  FAIL
+   period 1111 ps, mean clock arrival 756.1 ps at SS and 484.4 ps at FF
+
+Every loaded net carries parasitics. Of the 16 partition edges, setup at
+SS fails its budget on 14 and hold on 8; the worst crossing is
+``u_partition_1`` south in (setup −1,142.0 ps, the detoured ``db_data``
+nets, 1,965.9 ps on the top's side against 600), and hold is worst on
+partition 0's north outputs (−311.1 ps, ``pt_data`` into the reduction
+stage, the partition's part −16.1 ps against 0). Flat hold is 230 ps
+better than the top's sign-off reading from the abstract (−541.2 ps); the
+flat run times the partition's own tree and registers where sign-off reads
+the abstract's arcs, and the cause of the difference has not been traced. These figures rest on T16's one-pass routing and are the
+layout's, not the design's.
