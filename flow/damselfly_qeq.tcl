@@ -149,22 +149,27 @@ set tap_pad_buffer BUFx4_ASAP7_75t_L
 # A BUFx4 pad adds about 18 ps at SS
 set tap_pad_delay_ps 18
 set tap_pad_tolerance_ps 10
-set tap_pad_rounds 4
+# The pins were still 19 to 32 ps early after four rounds (run T18b) and
+# within 11 ps of their targets after eight (T18c).
+set tap_pad_rounds 8
 set sram_clock_buffer BUFx8_ASAP7_75t_L
 # A tap arrives about 65 ps before the SRAM pin behind its buffer
 set sram_buffer_delay_ps 65
-# Lead of a partition's clock pin over the top's mean register arrival at
-# SS. The partition's own registers arrive 338.9 ps after its pin at SS and
-# 193.6 ps at FF, a ratio of 0.57, where the top's tree scales by 0.67, so a
-# lead of 337 ps lands them on the top's registers at SS and launches the
-# partitions' outputs 57 to 89 ps early at FF: 6,408 of the top's 13,326
-# hold buffers lay on those paths (run T16). At 250 ps the pins arrive
-# 87 ps later at SS, and at FF they land from 34 ps early to 10 ps late
-# against the partitions' registers; the hold buffers fell to
-# 9,516 (2,262 in the channels, against 5,551) and the global route's
-# overflow from 526,949 to 442,869, for setup -12.8 ps and hold -31.5 ps
-# after the tree (T17).
-set block_clock_latency_ps 250
+# Lead of a partition's clock pin over the top's registers that it meets
+# (block_clock_reference local: the mean of the arrivals of the registers
+# that capture its outputs and of those that launch its inputs), at SS.
+# From the pin, the final views put the partition's outputs 259 ps out at
+# SS and 149 ps at FF, and hold its inputs 108 ps and 65 ps (medians), and
+# the pins' pad branches scale by 0.57 to 0.63 from SS to FF against the
+# registers' 0.65 to 0.69, so one arrival seldom serves both corners. Led
+# from the mean of all the top's registers, a lead of 250 ps (tuned on the
+# early views, whose registers lay 339 ps behind the pin) gave 18,782 hold
+# buffers (run T18) and 140 ps gave 13,426 (T18b), most of them on
+# partition 2's outputs in channel c12, whose registers arrive 65 ps after
+# partition 1's in c01. Led from its own registers by 115 ps, the middle of
+# the corners' windows, the top took 11,835 (T18c).
+set block_clock_reference local
+set block_clock_latency_ps 115
 # The tree's buffers over the partitions are moved to the nearest fence,
 # which can lie further than the legalizer's default window of 27 um. The
 # windows are in um.

@@ -303,6 +303,27 @@ views and is an estimate.
      - 549,178
      - not run
      - see record
+   * - T18c
+     - ``ac7bf81``
+     - top
+     - T18's placement, each partition led 115 ps from the registers it
+       meets, global route with its overflow handed on
+     - +2.0 after the tree, −202.4 on detour routes
+     - 0 after the tree, −6,769.6 on detour routes
+     - −4.1 after the tree, −105.3 on detour routes
+     - 546,278
+     - not run
+     - see record
+   * - T17c
+     - ``5f9a167``
+     - top
+     - T17's placement with T18c's tree, for the comparison of the RTLs
+     - −15.1 after the tree, −609.5 on detour routes
+     - −24.4 after the tree, −42,669.7 on detour routes
+     - −0.1 after the tree, −167.7 on detour routes
+     - 517,362
+     - not run
+     - see record
 
 The flow scripts of these runs are those of ``c3d8a0d``, apart from comment
 wording and the top's grid and macro scripts, which changed after T1. P3 was
@@ -329,6 +350,7 @@ stage with P13's final views; T17 the stages of ``224253d`` to global
 route, on the same views. T18 ran the RTL of ``ac7bf81`` through the
 stages of that commit to global route, and T18b the clock-tree and
 global-route stages again with the lead changed, both on P13's final
-views. Pictures of P3 and T4
+views; T18c and T17c ran those stages with the clock-tree flow of
+``37168b4`` and the top settings that ``flow/damselfly_qeq.tcl`` now holds. Pictures of P3 and T4
 are ``qeq_partition_placed.png`` and ``damselfly_qeq_placed.png``, and of
 the routed P12 ``qeq_partition_routed.png``.

@@ -389,3 +389,27 @@ from the registers that it meets (``block_clock_reference local`` in
 ``flow/cts.tcl``: the mean of the capture registers' and the launch
 registers' arrivals) by 115 ps, the middle of the windows above, and gives
 the pads eight rounds to land.
+
+T18c ran so (8 threads, 22.5 minutes). Its records found 322 registers that
+capture each partition's outputs (519 for partition 3) and 255 that launch
+its inputs; the pins landed within 11 ps of their targets (partition 0 at
+654.0 ps against 662.2, partition 3 at 646.3 against 656.5), 36 to 61 ps
+later than in T18b. Repair started at −149.2 ps and inserted 7,121 hold
+buffers; the tree ends at setup +2.0 ps and hold −4.1 ps:
+
+.. code-block:: text
+
+   run    hold buffers  c23   c12    c01    north cap  south cap
+   T18b   13,426        576   2,854    521  5,941      3,534
+   T18c   11,835        693   1,700  1,011  5,143      3,288
+   T17c   12,213        739   1,837  1,722  4,730      3,185
+
+Partition 2's outputs in c12 now need 793 buffers, not 1,348, and
+partition 0's in the north cap 713, not 1,260; c01's grew on its own
+``db_data`` registers into partition 0's inputs (428), the other side of
+the window. 1,603 of the north cap's buffers serve the ``reduce_in_data``
+ports, whose budget allows a minimum of 0, whatever the tree. T17c is
+the same stage on T17's placement, that is the RTL of ``5f9a167``, for a
+comparison of the two RTLs on one tree (``top_route.rst``). The settings of
+the top now take T18c's: ``block_clock_reference local``, a lead of
+115 ps and eight pad rounds.

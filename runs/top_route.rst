@@ -239,9 +239,12 @@ views:
    T17    250 ps   9,516         442,869   30,842  38,074  102,891  97,979  123,983  -364.8   -151.1
    T18    250 ps   18,782        634,085   70,261  83,153  106,573  204,806 119,829  -159.7   -143.1
    T18b   140 ps   13,426        549,178   55,483  67,663  98,163   164,608 115,228  -256.4   -163.4
+   T18c   115 ps*  11,835        546,278   51,608  65,587  100,213  164,072 115,676  -202.4   -105.3
+   T17c   115 ps*  12,213        517,362   39,185  51,997  114,175  131,599 132,906  -609.5   -167.7
 
 (T17 on P13's early views; setup and hold in ps on the global routes'
-parasitics.) The sums did what they were for where they were added: in the
+parasitics; * led from the registers that each partition meets. T17c is
+T17's placement, the RTL of ``5f9a167``, given T18c's tree.) The sums did what they were for where they were added: in the
 20,000 listed edges, the overflow in c01 fell from 8,353 to 7,905, the
 vertical overflow over partition 0 from 6,695 to 3,690, and the partial-sum
 nets all but left c01's lists (203 mentions). But the final views brought
@@ -251,3 +254,21 @@ partitions 1 and 2 that follow. The total is worse than T17's. Neither tree
 went to detailed routing: the global route is far from free of overflow,
 and the hold buffers are the first thing to take out of the channels
 (``top_clock_tree.rst``, T18c).
+
+T18c and T17c compare the two RTLs on the same tree and views. With the sums
+added, the overflow is 5.6% higher (546,278 against 517,362): M7 over the
+partitions and M5 carry 13% and 12% less, but M6, the channels' upper
+east-west layer, 25% more, where c12 now holds the adders (7,231 cells
+against 6,037). Setup on the global routes' parasitics is much better
+(−202.4 ps against −609.5) and the synthesized top 1,988 cells smaller
+(48,740 against 50,728, buffers and ties aside), so the change stays.
+
+Neither RTL brings the channels near their capacity. Three different
+attempts have now been made on the top's overflow, each on a traced cause:
+branches of their own for the macros' clocks (T16, 526,949), a shorter lead
+for the partitions (T17, 442,869 on the early views) and the partial sums
+added in the channels (T18, with the leads of T18b and T18c, 546,278 at
+best). What limits it is the channels' width: 44 rows give about 560
+east-west tracks after derating, against about 1,000 nets at the widest
+cut, and the width is capped at 12 um. The top's routing stays open in
+``signoff/pending`` with those figures.
