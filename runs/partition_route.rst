@@ -152,3 +152,26 @@ The wiring is 618,534 um with 769,409 vias. The final stage, GDS and the
 three timing views took 2.3 minutes. P12 (three passes, 10,964 violations)
 stays the partition's best route; scaled by P12's pass times, its two further passes
 would take about an hour on this machine (an estimate).
+
+P14: P13's global route with three passes
+-----------------------------------------
+
+P14 ran the detailed-route stage of ``48cec8e`` on P13's saved global route
+with three passes (``route_iterations`` 2 in a run-time copy of the
+partition's settings), 14 threads: 1 hour 9 minutes, with a peak of
+34.3 GB. The first pass ended at P13's 30,639 violations, as it must; the
+second and third left 12,363:
+
+.. code-block:: text
+
+   Viol/Layer        M2     M3     M4     M5     M6   (V3, V4, V5 cut spacing 493, 471, 108)
+   EOL              297    326    350    162     28
+   Metal Spacing    222  1,362    554    250     51
+   Short            492    722    644    270     44
+   eolKeepOut     1,401  1,051  1,902    802    111
+
+The wiring is 617,039 um. P14 stopped at its routed database: it has no
+final stage, GDS or sign-off, and the top keeps P13's layout and views, so
+P12 (10,964) stays the partition's best signed-off route. The flow keeps
+one pass for the first full pass; three are for the partition's closure
+runs.

@@ -137,6 +137,16 @@ views and is an estimate.
      - 30,639 from the router; 1,276 DRC markers and 964 LVS shorts at
        sign-off
      - 62,391 cells
+   * - P14
+     - ``5f9a167``
+     - partition
+     - P13's global route, three detailed-route passes; no final stage
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 12,363 from the router
+     - as P13
    * - T3
      - ``5f9a167``
      - top

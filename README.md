@@ -108,7 +108,9 @@ Open items, each in `signoff/pending` where sign-off judges it:
 
 - The partition's routing: the router's later passes, which rework only
   the areas around a violation, have not run (P12 stopped at 10,964
-  violations after three passes, P13 at 30,639 after one); the shorts are
+  violations after three passes, P13 at 30,639 after one, and P14, three
+  passes on P13's global route in 1 hour 9 minutes on 14 threads, at
+  12,363, without a final stage); the shorts are
   LVS's, and the DRC misses and signed-off timing follow from the same
   layout. Slew and capacitance are not repaired after the clock tree,
   because `repair_design` crashes on global-route parasitics (signal 11):
