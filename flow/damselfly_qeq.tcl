@@ -82,7 +82,12 @@ set fences {
 
 # Pins
 # The pair_ ports enter beside the FIFO, charge_ leaves beside the egress unit
-# at the east end of the south cap, and clk and rst_n enter at c12.
+# at the east end of the south cap, and clk and rst_n enter at c12. The link
+# ports stand under partition 3's direction and row-value bands, which the
+# link unit and the broadcast unit meet. Centred at x = 92 to 135 um, with
+# the direction bus at 17 to 41 um, the link's configuration queue sat
+# 60 um east of the broadcast's direction registers, and its select path
+# into them missed setup by 139 ps after the tree (run T19).
 set pin_layer_vertical M5
 set pin_layer_horizontal M4
 set pin_pitch_tracks 2
@@ -96,8 +101,8 @@ set pin_groups [list \
   [list east {charge_*} [expr {$south_cap_height / 2}]] \
   {north {reduce_in_*} centre} \
   {north {reduce_out_*} centre} \
-  {south {link_in_*} centre} \
-  {south {link_out_* scan_en} centre}]
+  {south {link_in_*} {band 12 46}} \
+  {south {link_out_* scan_en} {band 46 80}}]
 
 # Routing layers
 set min_routing_layer M2

@@ -118,6 +118,32 @@ for group in groups:
             assigned.add(bterm.getName())
         continue
 
+    # Band groups spread evenly over a stretch of the edge, given in um from
+    # the die's origin, one pin to each share, in bus-bit order
+    if anchor.startswith("band"):
+        _, low_um, high_um = anchor.split()
+        low, high = int(round(float(low_um) * unit)), int(round(float(high_um) * unit))
+        if not any(low <= track <= high for track in line):
+            sys.exit(f"pin group {edge} {patterns}: band {low_um} to {high_um} um holds no track")
+        wanted = [low + (high - low) * (2 * index + 1) // (2 * len(members))
+                  for index in range(len(members))]
+        placed = []
+        for bterm, point in zip(members, wanted):
+            free = [i for i in range(len(line))
+                    if low <= line[i] <= high
+                    and all(j not in taken[edge] for j in range(i - pitch_tracks + 1, i + pitch_tracks))]
+            if not free:
+                sys.exit(f"pin group {edge} {patterns}: {len(members)} pins, "
+                         f"band {low_um} to {high_um} um full after {len(placed)}")
+            index = min(free, key=lambda i: abs(line[i] - point))
+            taken[edge].update(range(index - pitch_tracks + 1, index + pitch_tracks))
+            make_pin(bterm, edge, line[index])
+            assigned.add(bterm.getName())
+            placed.append(line[index])
+        print(f"{edge:6s} {patterns:28s} {len(members):4d} pins "
+              f"{min(placed) / unit:8.3f} to {max(placed) / unit:8.3f} um (band)")
+        continue
+
     # Other groups run in order from a start chosen to centre them on the anchor
     span = len(members) * pitch_tracks
     centre = anchor_position(edge, anchor)

@@ -48,8 +48,17 @@ set lane_column_width 34.0
 set centre_gap 12.0
 
 # Pins
-# Groups are placed in this order, each centred on the macro of the logic
-# that it feeds. Chain ends are spread so that each chain owns a strip.
+# Scan chain ends are spread so that each chain owns a strip. The buses that
+# face the top's channels lie in disjoint bands across the width, each as
+# wide as the channel stage that meets it needs at about 70% use: the south
+# edge's direction bus and row values in the west, the north edge's pair
+# results, partial sums and scalars east of them. A channel faces the south
+# edge of one partition and the north edge of the next, so its stages no
+# longer compete for one stretch. With every bus between x = 82.5 and 155 um
+# (run T18c), the channel stages needed about 150 um of rows against 73 um
+# of pins, spilled past both ends and overflowed the channels at twice their
+# east-west tracks (runs/top_route.rst). The same bands serve all four
+# instances, so each bus crosses the partitions at one x.
 set pin_layer_vertical M5
 set pin_layer_horizontal M4
 set pin_pitch_tracks 2
@@ -58,10 +67,11 @@ set pin_groups {
   {north {scan_out*} spread}
   {south {scan_in*} spread}
   {north {clk rst_n} centre}
-  {north {pr_*} kernel_table}
-  {north {sc_* pt_*} row_state}
-  {south {db_*} centre}
-  {south {rv_* scan_en} centre}
+  {north {pr_*} {band 76 85}}
+  {north {pt_*} {band 85 161}}
+  {north {sc_*} {band 161 173}}
+  {south {db_*} {band 17 41}}
+  {south {rv_* scan_en} {band 41 70}}
 }
 
 # Routing layers

@@ -65,9 +65,16 @@ for role, (x, y, orientation) in places.items():
 
 # Fences
 # Each unit's cells must stay in its cap or channel. Only registers keep
-# their unit's path through flat synthesis, so every other cell joins the
-# fence of the nearest register in its logic cone, found breadth first. The
-# fences then cover all the rows, and no cell is left without a place.
+# their unit's path through flat synthesis. A combinational cell whose
+# fan-out cone reaches registers of one fence alone joins that fence. The
+# rest, shared control and the logic on partition pins and ports, join the
+# nearest assigned cell in either direction, found breadth first. Found in
+# either direction from the registers alone, as run T18c's fences were, an
+# enable multiplexer often joined the register upstream: 1,287 cells stood
+# one partition away from the register that they feed. Given to the nearest
+# register of their fan-out alone, as run T19's were, the link's shared
+# select logic joined channel c23 and its path crossed partition 3 twice.
+# The fences cover all the rows, and no cell is left without a place.
 fences = settings.table(values, "fences")
 cells = [inst for inst in block.getInsts() if not inst.getMaster().isBlock()]
 home = {}
@@ -76,22 +83,76 @@ for band, units in fences.items():
     for inst in cells:
         if plain(inst.getName()).startswith(prefixes):
             home[inst.getId()] = band
+registers = sum(1 for inst in cells if inst.getId() in home)
 
 wide_net = 64
-frontier = [inst for inst in cells if inst.getId() in home]
-while frontier:
-    reached = []
-    for inst in frontier:
-        for iterm in inst.getITerms():
-            net = iterm.getNet()
-            if net is None or net.getSigType() != "SIGNAL" or net.getITermCount() > wide_net:
+
+
+def neighbours(inst, backward):
+    """Cells across the inst's narrow signal nets; backward goes from inputs to drivers."""
+    for iterm in inst.getITerms():
+        if backward and not iterm.isInputSignal():
+            continue
+        net = iterm.getNet()
+        if net is None or net.getSigType() != "SIGNAL" or net.getITermCount() > wide_net:
+            continue
+        for other in net.getITerms():
+            if backward and not other.isOutputSignal():
                 continue
-            for other in net.getITerms():
-                neighbour = other.getInst()
-                if neighbour.getId() not in home and not neighbour.getMaster().isBlock():
+            neighbour = other.getInst()
+            if not neighbour.getMaster().isBlock():
+                yield neighbour
+
+
+# Fan-out fences: back from each fence's registers through logic
+reaches = {}
+for band in fences:
+    frontier = [inst for inst in cells if home.get(inst.getId()) == band]
+    seen = set()
+    while frontier:
+        reached = []
+        for inst in frontier:
+            for neighbour in neighbours(inst, backward=True):
+                key = neighbour.getId()
+                if key not in home and key not in seen:
+                    seen.add(key)
+                    reached.append(neighbour)
+        frontier = reached
+    for key in seen:
+        reaches.setdefault(key, set()).add(band)
+single = 0
+for key, bands_reached in reaches.items():
+    if len(bands_reached) == 1:
+        home[key] = next(iter(bands_reached))
+        single += 1
+
+# Shared cells go with the cells that drive them, so that a shared signal
+# crosses once, from its source, and the rest join the nearest assigned cell
+nearest = 0
+for backward in (None, False):
+    frontier = [inst for inst in cells if inst.getId() in home]
+    while frontier:
+        reached = []
+        for inst in frontier:
+            for iterm in inst.getITerms():
+                if backward is None and not iterm.isOutputSignal():
+                    continue
+                net = iterm.getNet()
+                if net is None or net.getSigType() != "SIGNAL" or net.getITermCount() > wide_net:
+                    continue
+                for other in net.getITerms():
+                    neighbour = other.getInst()
+                    if neighbour.getMaster().isBlock() or neighbour.getId() in home:
+                        continue
+                    if backward is None and not other.isInputSignal():
+                        continue
                     home[neighbour.getId()] = home[inst.getId()]
                     reached.append(neighbour)
-    frontier = reached
+                    nearest += 1
+        frontier = reached
+shared = sum(1 for bands_reached in reaches.values() if len(bands_reached) > 1)
+print(f"fences: {registers} unit cells, {single} cells feeding one fence, "
+      f"{nearest} by their drivers or the nearest cell ({shared} feeding several fences)")
 
 # Wide nets (resets, enables) say little about where a cell belongs, so they
 # are followed only from the few cells that nothing else reached.

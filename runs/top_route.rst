@@ -328,3 +328,52 @@ and 90 nets against about 475 tracks, at no cost in cells or latency; the
 partition's port nets grow by at most 18 mm, and its ``db_*`` and ``rv_*``
 paths move 63 to 73 um on average and must be timed again. It needs the
 partition and the top to be built again and has not been run.
+
+Partition pins in bands (T19)
+-----------------------------
+
+The partition's channel-facing pins now lie in disjoint bands across its
+width (``flow/pin_place.py``, anchors ``band``): on the south edge ``db_*``
+at 17 to 41 um and ``rv_*`` with ``scan_en`` at 41 to 70 um, on the north edge
+``pr_*`` at 76 to 85 um (78 to 85 um held only 44 of its 45 pins between the
+supply straps), ``pt_*`` at 85 to 161 um and ``sc_*`` at 161 to 173 um. The
+partition's LEF for the top was written from its floorplan, where the pins
+are fixed, and the top was timed on P18's final Liberty views, whose pin
+names and arcs the new partition shares. The fences give each logic cell
+to the registers of its own fan-out cone first.
+
+T19 (RTL ``ac7bf81``, 6 threads) took 9 minutes to place, 39 minutes for
+the tree and 18 for the global route:
+
+.. code-block:: text
+
+   layer   T18c overflow   T19 overflow
+   M2           51,608             25
+   M3           49,122         54,363
+   M4           65,587            409
+   M5          100,213         49,646
+   M6          164,072          1,072
+   M7          115,676         55,926
+   total       546,278        161,441
+
+The east-west layers (M2, M4, M6), which are all that the channels offer
+across their length, are clear: the congestion report's horizontal
+overflow is 995 in the north cap, beside the ``pr_*`` band, and under 300
+elsewhere. What is left runs north and south over the partitions, where
+the global router counts 3 M7 tracks a gcell edge (about 1,040 across a
+partition) against 838 to 1,039 crossing nets in T19, and spills the rest
+onto M3 and M5, which the partition obstructs. The tree needed 936 hold
+buffers where T18c's needed 7,121.
+
+T19 missed setup by 135.7 ps after the tree, in the south cap: the link's
+configuration queue (x = 79 to 110 um, beside the link pins) fed the
+broadcast's direction registers, which moved to partition 3's ``db_*`` band
+(median x = 35 um). With the link pins moved under the ``db_*`` and ``rv_*``
+bands (T19b), the queue moved beside the registers but the path still
+crossed partition 3 twice: the fan-out rule had put five cells of the
+link's shared select logic, which feeds both the queue's count and the
+enable of c23's direction register, into c23. The fences now give a cell
+to one fence only if every register of its fan-out cone is there, a cell
+shared between fences to the fence of its drivers, and the rest to the
+nearest assigned cell. T19b was stopped in its tree; T19c starts again
+from the floorplan with both changes.
