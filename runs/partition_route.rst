@@ -279,3 +279,28 @@ The wiring is 559,575 um (P14: 617,039). Sign-off's routing check places
 0's; that bank is still where the router stops. P15b's LEF equals P13's
 line for line, so the top's layout takes it unchanged, and it is the
 partition of the build from now on (``runs/partition_signoff.rst``).
+
+P19: pins in bands
+------------------
+
+P19 is the partition with its channel-facing pins in bands across the
+width (``top_route.rst``), built from the floorplan with the flow of
+``1b39dd1`` (``make partition-final partition-abstract``, 8 threads, 2 hours
+52 minutes from the floorplan to the views). Synthesis is P18's, since no
+setting that it reads changed. The ``db_*`` port registers moved about 70 um
+west with their pins, and the ``rv_*`` ones about 60 um:
+
+.. code-block:: text
+
+   stage               P18 (pins centred)            P19 (pins in bands)
+   placement           setup +0.0 ps after repair    +2.1 ps (SLVT 1.0%)
+   clock tree          +0.6 ps, hold +0.8 ps         +3.3 ps, hold +2.7 ps, 7,444 hold buffers
+   global route        -4.9 ps, hold -4.3 ps         -1.4 ps, hold +0.2 ps, 1,209 more, 0 overflow
+   detailed route      17,056 / 2,753 / 1,827        16,482 / 2,401 / 1,244
+   ECO repair          slew 27 -> 3, hold -3.5 -> +5.0   setup -3.8 -> 0.0, hold -6.3 -> +5.0, 631 buffers
+   ECO route           17,405 / 2,603 / 1,721        16,451 / 2,383 / 1,370
+
+The detailed routes are the violations after each of three passes, 20 and
+about 15 minutes a pass on 8 threads, with a peak of 28 GB in the ECO's
+route. The LEF written from the final layout equals the one written from
+the floorplan, which the top used for T19 to T19c.

@@ -250,3 +250,32 @@ in 1,450 shift cycles), the four-state reset run (4 passed, 0 failed) and
 SLVT 1.6%, 993 of 63,473 cells) pass on its final netlist. Its LEF equals
 P15b's, so it is the build's partition, and T16's GDS was streamed again
 with it.
+
+P19e
+----
+
+P19e is P19 through the ECO stage (``partition_route.rst``), with the pins
+in bands. ``signoff run signoff/qeq_partition.toml -j 6 --record`` with its
+own ``--out``, 25 minutes beside the top's detailed route:
+
+.. code-block:: text
+
+   PASS   22 groups, clocks among them
+   FAIL   slack       setup -4.3 ps at SS on 4 endpoints (u_update.u_multiply_t.product
+                      to the rv_data port registers), hold -0.7 ps at FF on 3 (db_data
+                      inputs to bus_data), -0.1 ps at TT on 1
+   OPEN   routing     998 markers, 112 shorts (P18e: 1,315 and 164)
+   OPEN   drc         57 markers in 8 rules (P18e: 105)
+   OPEN   lvs         58 shorts (P18e: 89)
+   OPEN   electrical  5 pins over the slew limit at SS, worst 0.3542 ns (P18e: 9, 0.3445 ns)
+   SIGNOFF FAIL qeq_partition: 22 passed; failed: slack
+
+The pins in bands cost the partition a few picoseconds on the paths that
+now cross it to the moved port registers. The ECO repaired setup and hold
+to 0.0 ps and +5.0 ps on its own extraction before routing again, and its
+second route took back 4.3 ps of setup and 5.7 ps of hold on those paths;
+the ECO has no setup margin. The scan shift (8 of 8 chains, no SRAM enabled
+in 1,450 shift cycles), the four-state reset run (4 passed, 0 failed) and
+``scripts/targets.py`` (53.0% at the floorplan, 60.1% in the final layout,
+SLVT 1.8%, 1,129 of 63,193 cells) pass on its final netlist. It is the
+build's partition, since its pins are the ones that the top now needs.

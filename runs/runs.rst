@@ -413,6 +413,60 @@ views and is an estimate.
      - 0
      - 1,721 router violations; 105 deck markers
      - see record
+   * - P19
+     - ``ea477b5``
+     - partition
+     - pins in bands; floorplan to three detailed-route passes, 8 threads
+     - +3.3 after the tree, −1.4 at global route
+     - 0, −4.9
+     - +2.7, +0.2
+     - 0
+     - 1,244 router violations
+     - 51,048
+   * - P19e
+     - ``ea477b5``
+     - partition
+     - P19 through the ECO stage, final layout, GDS, views, sign-off (own
+       folder)
+     - −4.3 signed off (SS)
+     - −0.0105 ns signed off
+     - −0.7 signed off (FF)
+     - 0
+     - 1,370 router violations; 57 deck markers
+     - see record
+   * - T19
+     - ``ac7bf81``
+     - top
+     - pins in bands (P19's floorplan LEF, P18's views), floorplan to global
+       route, 6 threads
+     - −135.7 after the tree
+     - −8,316.7
+     - −45.1
+     - 161,441
+     - not run
+     - 54,288
+   * - T19b
+     - ``ac7bf81``
+     - top
+     - T19 with the link pins under the bands; stopped in its tree
+     - −44.9 after placement repair
+     - −9,360.3
+     - not reached
+     - not reached
+     - not run
+     - 54,322
+   * - T19c
+     - ``ac7bf81``
+     - top
+     - T19b with the fences by fan-out cone; floorplan to one detailed-route
+       pass, final layout, GDS, sign-off of the layout, timing and logic
+       groups (own folder)
+     - −91.8 after the tree, −881 signed off (SS)
+     - −1,859.9 after the tree
+     - −26.5 after the tree, −248 signed off (SS)
+     - 128,124
+     - 286,094 router violations
+     - 54,431
 
 The flow scripts of these runs are those of ``c3d8a0d``, apart from comment
 wording and the top's grid and macro scripts, which changed after T1. P3 was
@@ -451,4 +505,10 @@ detailed route ran the stage of ``48cec8e``.
 P17 and P18 ran the flow of ``3b3ab3e`` (P17 its clock-tree stage before
 the leaf pull, with the cluster limits) on P15b's placement, 8 threads a
 stage; E15, the ECO stage's repair on P15b's routed database, and P18e are
-recorded in ``partition_eco.rst``.
+recorded in ``partition_eco.rst``. P19 and P19e ran the flow of ``1b39dd1``
+from the floorplan on P18's synthesis. T19 ran it with the link pins
+centred and an earlier fence rule (a cell joins the nearest register that
+it feeds), T19b with the link pins moved and that rule, and T19c as
+committed, each from the floorplan on T18's synthesis (``top_route.rst``). The pictures
+``qeq_partition_routed.png``, ``damselfly_qeq_placed.png`` and
+``damselfly_qeq_routed.png`` are now P19e's and T19c's.

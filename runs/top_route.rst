@@ -339,11 +339,13 @@ at 17 to 41 um and ``rv_*`` with ``scan_en`` at 41 to 70 um, on the north edge
 supply straps), ``pt_*`` at 85 to 161 um and ``sc_*`` at 161 to 173 um. The
 partition's LEF for the top was written from its floorplan, where the pins
 are fixed, and the top was timed on P18's final Liberty views, whose pin
-names and arcs the new partition shares. The fences give each logic cell
-to the registers of its own fan-out cone first.
+names and arcs the new partition shares. In T19 the fences gave each
+logic cell to the nearest register that it feeds.
 
-T19 (RTL ``ac7bf81``, 6 threads) took 9 minutes to place, 39 minutes for
-the tree and 18 for the global route:
+T19 (RTL ``ac7bf81``, flow of ``1b39dd1`` but for the fences and the link
+pins, 6 threads)
+took 9 minutes to place, 39 minutes for the tree and 18 for the global
+route:
 
 .. code-block:: text
 
@@ -362,8 +364,8 @@ overflow is 995 in the north cap, beside the ``pr_*`` band, and under 300
 elsewhere. What is left runs north and south over the partitions, where
 the global router counts 3 M7 tracks a gcell edge (about 1,040 across a
 partition) against 838 to 1,039 crossing nets in T19, and spills the rest
-onto M3 and M5, which the partition obstructs. The tree needed 936 hold
-buffers where T18c's needed 7,121.
+onto M3 and M5, which the partition obstructs. The tree's database holds
+13,506 cells named as hold buffers (T18c: 11,835).
 
 T19 missed setup by 135.7 ps after the tree, in the south cap: the link's
 configuration queue (x = 79 to 110 um, beside the link pins) fed the
@@ -377,3 +379,52 @@ to one fence only if every register of its fan-out cone is there, a cell
 shared between fences to the fence of its drivers, and the rest to the
 nearest assigned cell. T19b was stopped in its tree; T19c starts again
 from the floorplan with both changes.
+
+T19c: routed with the pins in bands
+-----------------------------------
+
+T19c is the flow of ``1b39dd1`` on RTL ``ac7bf81``, with the partition's
+LEF from P19's floorplan and P18's final Liberty views (5 threads to the
+global route, 7 for the detailed route). Its fences put 37,310 cells by
+their fan-out cone and 903 by their drivers or the nearest cell, 233 of
+them shared between fences. The placement met its target (+0.1 ps after
+repair), and the tree ended at setup −91.8 ps and hold −26.5 ps at SS, on
+the history unit's path from its read word to ``x0_data`` (30 levels of
+logic) and on two scan hops, with 13,759 cells named as hold buffers.
+
+.. code-block:: text
+
+   layer   T18c overflow   T19 overflow   T19c overflow
+   M2           51,608             25           1,393
+   M3           49,122         54,363          55,444
+   M4           65,587            409           1,064
+   M5          100,213         49,646          29,257
+   M6          164,072          1,072           1,336
+   M7          115,676         55,926          39,630
+   total       546,278        161,441         128,124
+
+The channels now fit their nets. Counted as in the T18c probe (guides
+across each vertical gcell boundary), the busiest cuts carry 338 nets in
+c01, 232 in c12 and 371 in c23 against about 475 tracks, where T18c's
+carried 1,978, 2,504 and 460. Between 682 (partition 3) and 1,036
+(partition 1) nets cross each partition on M7. The load has moved into the
+south cap instead: its busiest cut, at x = 27 um, carries 3,590 nets
+against about 3,800 tracks, because the link, the broadcast unit and the
+history all now sit in its west third, under the ``db_*`` and ``rv_*``
+bands and the link pins.
+
+The committed detailed-route stage (one pass) took 43 minutes on 7
+threads, with a peak of 20.3 GB, and left 286,094 violations, against
+T16's 6,162,309 after 2 hours 16 minutes and 31.7 GB. By kind: shorts
+106,683 (all layers, M6 the most at 32,685), end-of-line keep-out 82,239
+(M7 33,596), metal spacing 23,558 (M7 11,651), cut spacing 44,437 on
+V3 to V6, and the rest end-of-line and rechecks. Final stage, mesh and
+GDS took 1.3 minutes. T19c is the frozen RTL's first routed top, and its
+layout is the build's top (``runs/damselfly_qeq_routed.png``).
+
+Its timing is worse than its routing. The history unit's path from the
+macro's read word to ``x0_data`` reads −531.8 ps on the global route
+(−91.8 ps after the tree), since the crowded west of the south cap
+detours its nets; the flow does not repair at the top's global route.
+The next step is to spread the south cap: the link pins need not all stand
+under the bands, since only the direction bus meets them there.

@@ -183,3 +183,63 @@ layout has rows at only 610 heights, since its rows stop under the
 partitions. The rows stay 'tool:' rows. The RTL check on T16 also lists 956
 registers whose next state differs from the RTL, the channel stages that
 ``ac7bf81`` changed after T16 was built: T16 is not the frozen RTL's layout.
+
+T19c: layout, timing and logic groups
+-------------------------------------
+
+T19c (``top_route.rst``), with P19e as its partition, ran ``signoff run
+signoff/damselfly_qeq.toml -j 4 --only layout,timing,logic`` with its own
+``--out`` (30 minutes, beside the partition's sign-off and a detailed
+route). The decks (drc about 20 core-hours, lvs over 43.5 GB on T16) and
+the function groups, which CI runs on the RTL, were left out, so the run is
+no sign-off:
+
+.. code-block:: text
+
+   PASS   structure, crossings, grid, macros, power, parasitics, corners,
+          exceptions, constrained, sdc
+   OPEN   slack       setup -881 ps at SS (671 of 22,300 endpoints), the history
+                      unit's read word to x0_data; hold -248 ps at SS, -188 ps at FF
+                      (2,593 endpoints), from the history macro's outputs
+   OPEN   routing     133,236 markers, 27,786 shorts
+   OPEN   electrical  4,118 pins over the slew limit at SS, worst 4.509 ns;
+                      one over its capacitance limit (33.38 fF against 23.04)
+   OPEN   clocks      port skew 194.3 ps at SS against 55.6 ps (232 of 1,002);
+                      3 clock pins of c12's db_data_out registers at 255 ps at TT
+   OPEN   ir          2.28% VDD, 2.33% VSS against 2%, on the south cap's top row
+   OPEN   size, equiv, rtl, placement: as on T16 (placement: index 1715 against 615)
+   SIGNOFF PARTIAL damselfly_qeq: 10 passed
+
+Against T16's run the setup miss fell from −1,399 ps to −881 ps and the
+hold miss from −541 ps to −248 ps, and it moved from the channels to the
+south cap, whose west third now holds the link, the broadcast unit and
+the history (``top_route.rst``). The slew misses are the unfinished
+route's: its shorts and detours. The project's checks pass on T19c with
+P19e: the scan shift (8 of 8 chains of 6,308 to 6,313 cells, none of the
+35 SRAMs enabled in 6,513 shift cycles), the four-state reset run (28
+passed, 0 failed), ``scripts/targets.py`` (channels 11.88 um, SLVT 1.1%,
+781 of 71,299 cells) and ``scripts/legal_placement.py`` (721,647 cells on
+rows and sites, no overlap).
+
+Flat timing of T19c with P19e
+-----------------------------
+
+``scripts/flat_timing.py`` on T19c's and P19e's sign-off netlists and
+parasitics (own ``--out``, 177 s):
+
+.. code-block:: text
+
+   corner check   WNS ps    TNS ps       result
+   SS     setup   -881.4    -117,645.2   FAIL
+   SS     hold    -247.8     -95,408.8   FAIL
+   FF     hold    -187.5     -74,510.7   FAIL
+
+   crossing edges over their budgets: setup 6 of 16 (T16: 14), hold 8 of 16
+   at SS and 12 of 16 at FF
+
+The flat figures equal sign-off's own at the top, so the partition's views
+stand for its netlist at the top's worst paths. The crossing edges that
+miss setup are the partitions' north outputs (``pt_*`` into the next
+channel's adders, 126 to 166 paths over the top's share) and partition 0's
+and 3's north inputs; hold misses at FF on the inputs come from the top's
+side, which the top's flow no longer repairs after the tree.
