@@ -467,6 +467,17 @@ views and is an estimate.
      - 128,124
      - 286,094 router violations
      - 54,431
+   * - T19d
+     - ``ac7bf81``
+     - top
+     - T19c's global route, detailed route with three passes (settings
+       copy); third pass unfinished when recorded
+     - not reached
+     - not reached
+     - not reached
+     - 128,124
+     - 286,094 then 75,313 router violations
+     - 54,431
 
 The flow scripts of these runs are those of ``c3d8a0d``, apart from comment
 wording and the top's grid and macro scripts, which changed after T1. P3 was

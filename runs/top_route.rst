@@ -428,3 +428,24 @@ macro's read word to ``x0_data`` reads −531.8 ps on the global route
 detours its nets; the flow does not repair at the top's global route.
 The next step is to spread the south cap: the link pins need not all stand
 under the bands, since only the direction bus meets them there.
+
+T19d: the later passes on T19c's global route
+---------------------------------------------
+
+T19d ran the detailed-route stage on T19c's global route with three passes
+(``route_iterations 2`` set in a run-time copy of the settings; the
+committed settings keep one pass, which the build's top was made with), 7
+threads. Its first pass equals T19c's, violation for violation (286,094
+in 43.6 minutes). The second, which rips up and routes again, took 45.3
+minutes with a peak of 21.5 GB:
+
+.. code-block:: text
+
+   pass    violations   shorts    end-of-line keep-out   cut spacing   metal spacing
+   0       286,094      106,683   82,239                 44,437        23,558
+   1        75,313       27,920   27,840                  6,645         6,389
+
+Shorts now lie mostly on M2 and M3 (15,162 of 27,920), which run only in
+the caps and channels, rather than on M6 and M7. The third pass had not
+ended when these records were written, and no T19d layout went to GDS or
+sign-off.
