@@ -52,7 +52,7 @@ With the bands, and fences that give a logic cell to the fence that its
 fan-out cone reaches, the busiest cuts carry 232 to 371 nets, and the
 global route's overflow fell from 546,278 to 128,124 (T19c), most of it M7
 over the partitions, where the global router counts 3 tracks a gcell edge
-against 8.9. T19c is the frozen RTL's first routed top: one detailed-route
+against 8.9. T19c (flow of `1b39dd1`) is the frozen RTL's first routed top: one detailed-route
 pass in 43 minutes (20.3 GB) left 286,094 violations, against T16's
 6,162,309. Its sign-off of the layout, timing and logic groups (own
 `--out`; drc and lvs left out for memory and time) reads setup −881 ps and
