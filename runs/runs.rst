@@ -471,12 +471,12 @@ views and is an estimate.
      - ``ac7bf81``
      - top
      - T19c's global route, detailed route with three passes (settings
-       copy); third pass unfinished when recorded
+       copy), 2 hours 2 minutes on 7 threads
      - not reached
      - not reached
      - not reached
      - 128,124
-     - 286,094 then 75,313 router violations
+     - 286,094, 75,313, 72,526 router violations
      - 54,431
 
 The flow scripts of these runs are those of ``c3d8a0d``, apart from comment

@@ -444,8 +444,11 @@ minutes with a peak of 21.5 GB:
    pass    violations   shorts    end-of-line keep-out   cut spacing   metal spacing
    0       286,094      106,683   82,239                 44,437        23,558
    1        75,313       27,920   27,840                  6,645         6,389
+   2        72,526
 
 Shorts now lie mostly on M2 and M3 (15,162 of 27,920), which run only in
-the caps and channels, rather than on M6 and M7. The third pass had not
-ended when these records were written, and no T19d layout went to GDS or
-sign-off.
+the caps and channels, rather than on M6 and M7. The third pass (about 37
+minutes) took off only 2,787 more, so what remains is local crowding that
+the passes which rework the areas around each violation would have to
+clear, or a placement that leaves the caps more room. No T19d layout went
+to GDS or sign-off.

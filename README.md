@@ -127,8 +127,8 @@ Open items, each in `signoff/pending` where sign-off judges it:
   overflow, mostly M7 over the partitions, where the global router counts
   3 tracks a gcell edge against 8.9. Its one committed detailed-route pass
   leaves 286,094 violations (27,786 shorts in sign-off's routing check);
-  a second pass on the same global route (T19d, not signed off) takes them
-  to 75,313 in 45 minutes. The load has
+  two more passes on the same global route (T19d, not signed off) take
+  them to 75,313 and 72,526 in 45 and 37 minutes. The load has
   moved into the south cap, whose west third now holds the link, the
   broadcast unit and the history under the bands and the link pins; the
   history unit's read path there misses setup by 881 ps and its SRAM's
