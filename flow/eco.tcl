@@ -114,6 +114,14 @@ global_route -start_incremental
 est::set_parasitics_src detailed_routing
 repair_design -slew_margin 10
 est::set_parasitics_src placement
+# The ECO's margins, where the level gives them, cover the difference
+# between this extraction and sign-off's.
+if {[info exists eco_setup_margin_ps]} {
+  set setup_margin_ps $eco_setup_margin_ps
+}
+if {[info exists eco_hold_margin_ps]} {
+  set hold_margin_ps $eco_hold_margin_ps
+}
 repair_timing -setup -setup_margin $setup_margin_ps -max_passes $repair_passes
 repair_hold
 

@@ -176,4 +176,11 @@ set route_iterations 2
 # passes. On P18 the repair brought 27 slow pins to 3 and hold at FF from
 # -3.5 ps to +5.0 ps, and sign-off on the result met timing at every corner
 # with 9 slow pins left (run P18e).
-set eco_route_iterations 2
+# On P19e the ECO's own extraction read setup 0.0 ps and hold +5.0 ps, and
+# sign-off read -4.3 ps (SS) and -0.7 ps (FF) on the same paths, to the port
+# registers, so the ECO repairs to a 10 ps margin each way. After the three
+# passes that route every net again, seven more rework only the areas
+# around the violations left (P19e: 1,370 after three).
+set eco_setup_margin_ps 10
+set eco_hold_margin_ps 10
+set eco_route_iterations 9
