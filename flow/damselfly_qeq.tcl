@@ -66,10 +66,18 @@ set macro_grid_y 0.048
 
 # Cap macros
 # The FIFO banks stand against the north edge and face each other across
-# the FIFO's own logic, a pair_ port column in from the west edge. The history stands upright at the west end
-# of the south cap with its pins facing east.
+# the FIFO's own logic, a pair_ port column in from the west edge.
 set fifo_west_margin 10.8
 set fifo_gap 12.0
+# The history stands upright in the east of the south cap, its pins facing
+# west, 12 um in from the east edge for the egress unit and the charge_
+# pins. At the west end (run T19c) it put the history unit's logic beside
+# the link and the broadcast unit under the partition's db_* and rv_* bands:
+# the cap's busiest cut, at x = 27 um, carried 3,590 nets against about
+# 3,800 tracks, and the history's path from its read word to x0_data read
+# -531.8 ps on the detoured global routes. It meets only the broadcast unit,
+# through registers at both ends.
+set history_east_margin 12.0
 
 # Fences by unit
 set fences {

@@ -44,7 +44,16 @@ bands["north_cap"] = (y, core.yMax())
 # Cap macros
 grid_y = dbu("macro_grid_y")
 history_y = -(-(bands["south_cap"][0] + dbu("macro_halo")) // grid_y) * grid_y
-places["history"] = (0, history_y, "MY")
+# The history stands at the west edge with its pins facing east, or, where
+# the settings give an east margin, that far in from the east edge with its
+# pins facing west.
+history = found["history"].getMaster()
+if "history_east_margin" in values:
+    site = block.getRows()[0].getSite().getWidth()
+    history_x = (core.xMax() - dbu("history_east_margin") - history.getWidth()) // site * site
+    places["history"] = (history_x, history_y, "R0")
+else:
+    places["history"] = (0, history_y, "MY")
 bank = found["fifo_bank0"].getMaster()
 bank_y = (bands["north_cap"][1] - bank.getHeight()) // grid_y * grid_y
 bank0_x = dbu("fifo_west_margin")
