@@ -101,10 +101,12 @@ foreach inst [$block getInsts] {
 }
 
 # Repair
-# Slew and capacitance are repaired on the extracted parasitics, with a 10%
+# Slew and capacitance are repaired on the extracted parasitics, with a 20%
 # margin: on placement estimates repair_design found 12 of the 77 slow
 # pins' nets, buffers that drive about 38 loads over 110 um of routed wire
-# (run E15). Timing repair follows on the extracted parasitics where a net
+# (run E15). With 10% the block is routed again afterwards along new
+# guides, and P19e's sign-off still read 5 pins up to 0.3542 ns against
+# the 0.32 ns limit. Timing repair follows on the extracted parasitics where a net
 # is left alone and on Steiner-tree estimates where it changed; global-route
 # estimates are not used, since repair_design crashes on them (signal 11).
 if {![grt::have_routes]} {
@@ -112,7 +114,7 @@ if {![grt::have_routes]} {
 }
 global_route -start_incremental
 est::set_parasitics_src detailed_routing
-repair_design -slew_margin 10
+repair_design -slew_margin 20
 est::set_parasitics_src placement
 # The ECO's margins, where the level gives them, cover the difference
 # between this extraction and sign-off's.
