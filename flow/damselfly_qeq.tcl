@@ -207,19 +207,22 @@ set route_ceiling_layer M8
 # quarter on every layer the top's global route was still in overflow
 # passes after half an hour.
 set route_adjustment {M2 0.4 M3 0.3 M4 0.1 M5 0.05 M6 0.05 M7 0.05}
-# The channels need about twice their east-west tracks (runs/top_route.rst),
-# so the first full pass hands the global routes on with their overflow,
-# after the eight overflow passes that took it from 1,467,054 to 509,813 on
-# T9's tree in 31 minutes. The clock nets lose their non-default rule first,
-# since the router drops it one net at a time while overflow remains and
-# starts its passes again after each. No repair runs on these routes.
+# The global router halved M7 over the partitions by its rule for wide vias
+# above a macro's obstruction, so their M6 obstruction is released while it
+# runs (flow/global_route.tcl). T20's tree then routed with no overflow in
+# 2 minutes, against 138,955 with the rule in force.
+set route_block_release_layer M6
+# Should overflow remain, the routes are handed on with it after eight
+# passes. The clock nets lose their non-default rule first, since the
+# router drops it one net at a time while overflow remains and starts its
+# passes again after each.
 set route_allow_congestion 1
 set route_congestion_iterations 8
 set route_clock_ndr 0
-set route_repair 0
-# The detailed router stops after its first pass (iteration 0), which
-# routes every net along its guides, and the layout goes to GDS and
-# sign-off with the violations that remain, so that every class of
-# violation is known. Passes that reroute or rework nets wait until the
-# channels fit their nets.
-set route_iterations 0
+# Setup and hold are repaired on the global routes, as in the partition
+# (T20 read -171.4 ps of setup on them without repair).
+set route_repair 1
+# Three detailed-route passes: the first routes every net along its guides,
+# the next two rip up and route again. On T19c's congested guides they left
+# 286,094, 75,313 and 72,526 violations (T19d).
+set route_iterations 2

@@ -43,6 +43,53 @@ if {[info exists route_clock_ndr] && !$route_clock_ndr} {
   }
   puts "Non-default rule taken off $dropped nets"
 }
+
+# Hardened blocks without their top obstruction layer
+# The global router halves a layer's capacity over any macro obstruction on
+# the layer below where the default via is wider than the layer's pitch. Over
+# the partitions, whose obstructions reach M6, that halves M7, the only
+# layer there, though no wire can drop into a partition (T20: M7 counted
+# 2,296,162 tracks instead of 4,252,264, and the global route kept 138,955
+# of overflow, where the same database without it had none). During global
+# routing the blocks take a copy of their master without the obstruction on
+# that layer, and routing obstructions block it over them instead. Both are
+# undone before the database is saved, so detailed routing sees the blocks
+# as they are.
+set released_blocks {}
+set released_obstructions {}
+if {[info exists route_block_release_layer]} {
+  set block [ord::get_db_block]
+  set layer [[ord::get_db_tech] findLayer $route_block_release_layer]
+  foreach lef $block_lefs {
+    set handle [open $lef]
+    set text [read $handle]
+    close $handle
+    set pattern [format {    LAYER %s ;\n(      RECT [^\n]*\n)+} $route_block_release_layer]
+    foreach name $synth_blackboxes {
+      if {![regsub -all $pattern $text {} released]} continue
+      regsub -all "MACRO $name\n" $released "MACRO ${name}_released\n" released
+      regsub -all "END $name\n" $released "END ${name}_released\n" released
+      set path $build/${name}_released.lef
+      set handle [open $path w]
+      puts -nonewline $handle $released
+      close $handle
+      read_lef -library $path
+    }
+  }
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getName] ni $synth_blackboxes} continue
+    set copy [[ord::get_db] findMaster [$master getName]_released]
+    if {$copy eq "NULL" || ![$inst swapMaster $copy]} {
+      error "no released master for [$inst getName]"
+    }
+    lappend released_blocks [list $inst $master]
+    set box [$inst getBBox]
+    lappend released_obstructions [odb::dbObstruction_create $block $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  puts "Blocks released on $route_block_release_layer: [llength $released_blocks]"
+}
+
 pin_access
 global_route -congestion_report_file $reports/5_1_congestion.rpt -verbose {*}$grt_args
 
@@ -70,6 +117,16 @@ if {![info exists route_repair] || $route_repair} {
   join_fences
   detailed_placement -max_displacement $hold_displacement
   global_route -end_incremental -congestion_report_file $reports/5_1_congestion_timing.rpt
+}
+
+foreach pair $released_blocks {
+  lassign $pair inst master
+  if {![$inst swapMaster $master]} {
+    error "[$inst getName] cannot take its master back"
+  }
+}
+foreach obstruction $released_obstructions {
+  odb::dbObstruction_destroy $obstruction
 }
 
 save_stage 5_1_grt
