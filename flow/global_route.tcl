@@ -76,6 +76,23 @@ if {[info exists route_block_release_layer]} {
       read_lef -library $path
     }
   }
+  # The copies' timing views, under the copies' names
+  foreach corner {ss ff} {
+    foreach lib $block_libs($corner) {
+      set handle [open $lib]
+      set text [read $handle]
+      close $handle
+      regsub {library \(([^)]*)\)} $text {library (\1_released)} text
+      foreach name $synth_blackboxes {
+        regsub -all "cell \\(\"$name\"\\)" $text "cell (\"${name}_released\")" text
+      }
+      set path $build/[file rootname [file tail $lib]]_released.lib
+      set handle [open $path w]
+      puts -nonewline $handle $text
+      close $handle
+      read_liberty -corner $corner $path
+    }
+  }
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master getName] ni $synth_blackboxes} continue
