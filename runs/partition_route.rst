@@ -304,3 +304,30 @@ The detailed routes are the violations after each of three passes, 20 and
 about 15 minutes a pass on 8 threads, with a peak of 28 GB in the ECO's
 route. The LEF written from the final layout equals the one written from
 the floorplan, which the top used for T19 to T19c.
+
+P20: the ECO with margins and more passes
+-----------------------------------------
+
+P20 is the partition rebuilt on a new machine from synthesis with the flow
+of ``e213d8a`` (``make partition-final partition-abstract``, 8 threads,
+22:08 to 02:05). Up to the detailed route it repeats P19 to the
+picosecond and the violation (clock tree +3.3 ps and +2.7 ps, global route
+-1.4 ps and +0.2 ps, 16,482, 2,401 and 1,244 violations after three
+passes). The ECO stage now repairs to 10 ps of setup and hold margin, since
+sign-off had read P19e 4.3 ps and 5.7 ps worse than the ECO's own
+extraction, repairs slew with a 20% margin, and routes the block again in
+up to ten passes:
+
+.. code-block:: text
+
+   ECO                  P19e                              P20e
+   repair               setup -3.8 -> 0.0 ps              setup -3.8 -> +10.1 ps
+                        hold -6.3 -> +5.0 ps, 631 cells   hold -6.3 -> +10.0 ps, 2,723 cells
+   route passes         16,451 / 2,383 / 1,370            16,870 / 2,533 / 1,461 / 83 / 25 / 24 / 24 / 0
+   stage time           69 minutes (P18e)                 2 hours 18 minutes, peak 28.1 GB
+
+The passes after the third rework only the areas around each violation,
+and they took the block to no router violation at all: 83 after the
+fourth pass (12 minutes), 0 after the eighth. The LEF written from the
+final layout equals the one written from the clock-tree database, which
+the top used (T20).

@@ -279,3 +279,44 @@ in 1,450 shift cycles), the four-state reset run (4 passed, 0 failed) and
 ``scripts/targets.py`` (53.0% at the floorplan, 60.1% in the final layout,
 SLVT 1.8%, 1,129 of 63,193 cells) pass on its final netlist. It is the
 build's partition, since its pins are the ones that the top now needs.
+
+P20e
+----
+
+P20e (``partition_route.rst``) ran ``signoff run --record`` in both modes
+(own ``--out``, 6 threads, 18 minutes):
+
+.. code-block:: text
+
+   PASS   22 groups, among them, for the first time:
+          routing     no router marker, no short, no open (P19e: 998 markers, 112 shorts)
+          drc         no marker in a judged rule on the sampled windows (P19e: 57)
+          lvs         no short (P19e: 58)
+          electrical  no slew or capacitance miss, worst 0.3066 ns at FF (P19e: 5 pins)
+          (each failed only because its pending row still stood; the rows are removed)
+   OPEN   slack       setup -15.1 ps at SS on 9 endpoints, u_multiply_t.product to
+                      rv_data; hold met at every corner (+2.7 ps at FF, +4.8 ps at SS)
+   PASS   clocks      slew 40.9 ps at TT, port skew 38.8 ps at SS against 55.6 ps
+   PASS   ir          0.65% VDD, 0.58% VSS against 1%
+   SIGNOFF FAIL qeq_partition (for the four stale rows)
+
+Run again with those rows removed (own ``--out``, 5 threads, 20 minutes):
+
+.. code-block:: text
+
+   SIGNOFF OPEN qeq_partition (not signed off): 27 passed; open: slack
+
+The routing now closes: the ECO's passes after the third took the router to
+no violation, and sign-off's own checker, trace, DRC deck and LVS agree.
+The setup miss grew from P19e's 4.3 ps to 15.1 ps although the ECO met
++10.1 ps on its own extraction: the ECO repairs on the routes that it is
+about to remove, and the block's second route draws the last net of these
+paths, from an OA211 to the ``rv_data`` registers that moved west with the
+``rv_`` pins, as a 22 fF wire. A margin taken before the reroute cannot
+cover that; the fix is a timing ECO on the final routes with sign-off's
+parasitics, touching only the nets that it changes. The scan shift (8 of 8
+chains of 1,249 and 1,250 cells, no SRAM enabled in 1,450 shift cycles),
+the four-state reset run (4 passed, 0 failed) and ``scripts/targets.py``
+(53.0% at the floorplan, 60.5% in the final layout, SLVT 1.7%, 1,139 of
+65,280 cells) pass on its final netlist. Power is 57.5 mW (estimate: SRAM
+powers as specified, typical-only SRAM views).

@@ -478,6 +478,41 @@ views and is an estimate.
      - 128,124
      - 286,094, 75,313, 72,526 router violations
      - 54,431
+   * - P20
+     - ``ea477b5``
+     - partition
+     - P19 rebuilt from synthesis on a new machine, floorplan to three
+       detailed-route passes, 8 threads
+     - +3.3 after the tree, −1.4 at global route
+     - 0, −4.9
+     - +2.7, +0.2
+     - 0
+     - 1,244 router violations
+     - 51,048
+   * - P20e
+     - ``ea477b5``
+     - partition
+     - P20 through the ECO stage with 10 ps margins and up to ten route
+       passes, final layout, GDS, views, sign-off (own folder)
+     - −15.1 signed off (SS)
+     - −0.0439 ns signed off
+     - +2.7 signed off (FF)
+     - 0
+     - 0 router violations; 0 deck markers
+     - see record
+   * - T20
+     - ``ac7bf81``
+     - top
+     - history in the east of the south cap, partitions released during
+       global routing, two detailed-route passes, final layout, GDS,
+       sign-off of the layout, timing and logic groups (own folder), on
+       P20's early views and P20e
+     - −50.3 at global route, −107 signed off (SS)
+     - −1,595.3 at global route
+     - −68.7 after the tree, −128 signed off (FF)
+     - 0 (138,955 before the release)
+     - 25,033, 9,075 router violations
+     - 54,465
 
 The flow scripts of these runs are those of ``c3d8a0d``, apart from comment
 wording and the top's grid and macro scripts, which changed after T1. P3 was
@@ -523,3 +558,10 @@ it feeds), T19b with the link pins moved and that rule, and T19c as
 committed, each from the floorplan on T18's synthesis (``top_route.rst``). The pictures
 ``qeq_partition_routed.png``, ``damselfly_qeq_placed.png`` and
 ``damselfly_qeq_routed.png`` are now P19e's and T19c's.
+P20 ran on a new machine with the flow of ``6e0e32d`` to detailed route
+and ``e213d8a`` for the ECO stage on, from synthesis. T20 ran the flow of
+``963bfd7`` from the floorplan to the clock tree on P20's early views,
+its global route on the stage of ``fd1038f`` (the release; its repair was
+taken out by ``3b45668``, which ran the global route again, the detailed
+route and the final stage); the GDS was streamed once P20e's was written.
+The pictures are now P20e's and T20's.

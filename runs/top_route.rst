@@ -452,3 +452,90 @@ minutes) took off only 2,787 more, so what remains is local crowding that
 the passes which rework the areas around each violation would have to
 clear, or a placement that leaves the caps more room. No T19d layout went
 to GDS or sign-off.
+
+T20: the history in the east, and M7 counted in full
+----------------------------------------------------
+
+T20 is the frozen RTL on a new machine with the flow of ``963bfd7`` to the
+clock tree, on early views of P20 (the partition's clock-tree database,
+``ABSTRACT_STAGE=4_cts``), 7 threads. It moves the history macro from the
+west end of the south cap to 12 um in from its east edge, pins facing
+west, so that the history unit's logic leaves the west third to the link
+and the broadcast unit. The history meets only the broadcast unit, through
+registers at both ends.
+
+.. code-block:: text
+
+   stage          T19c (history west)               T20 (history east)
+   placement      +0.1 ps after repair              -3.1 ps (TNS -5.2 ps)
+   clock tree     setup -91.8 ps, hold -26.5 ps     setup +2.0 ps, hold -68.7 ps
+   global route   128,124 overflow, setup -531.8    138,955 overflow, setup -171.4
+
+The history's read path no longer limits setup, and the tree's hold miss
+is on channel c23's ``db_data`` registers into partition 2, whose early
+view asks more hold than a final one (its clock reaches the registers
+later before routing). The overflow did not fall: the caps and channels
+hold about 60 of its 10,283 reported gcells, and the rest lie over the
+partitions, on vertical edges with a capacity of 3 (M7) or 0 (M3 and M5,
+which the partitions obstruct).
+
+The router's log shows why. M7 starts with 2,296,162 tracks of a gcell
+edge, about half of the die's 4.8 million, before any derating. The
+global router halves a layer over every macro obstruction on the layer
+below it where that layer's default via is wide against its pitch (VIA67's
+M7 shape is 0.054 um long on a 0.064 um pitch), so M7 over the partitions,
+which obstruct M6, is counted at half. Where M7 ran out in its count, the
+router put the crossing nets on M3 and M5 over the partitions, where the
+detailed router cannot follow its guides. An earlier probe (above) took
+the M6 obstruction off while M7 was still the highest layer, which the
+router blocked over the partitions for a reason of its own, so the halving
+did not show then.
+
+The same clock-tree database with the partitions on a copy of their master
+without the M6 obstruction, and M6 blocked over them by routing
+obstructions instead, routed with no overflow in 2 minutes:
+
+.. code-block:: text
+
+   layer   T20 resources   overflow   released resources   overflow   usage
+   M2         628,038             1         628,038             0      30.6%
+   M3         925,439        62,904         925,439             0      30.9%
+   M4         927,026             8         927,026             0      23.3%
+   M5         965,232        30,235         965,232             0      12.4%
+   M6         793,963           297         796,039             0       8.7%
+   M7       1,825,923        45,510       3,736,762             0      31.5%
+   total                    138,955                             0
+
+The global-route stage now does this itself (``route_block_release_layer``
+in the top's settings, ``flow/global_route.tcl``): the partitions take the
+copy while the router runs, with their timing views read again under the
+copy's name, and take their own master back, with the obstructions
+removed, before the database is saved, so detailed routing and sign-off see
+the partitions as they are. The wire length fell from 1,447,174 um to
+1,316,239 um, and setup on the global routes from -171.4 ps to -50.3 ps
+(hold -79.4 ps at FF, from the tree).
+
+The stage's repair then met setup (+0.0 ps) and hold (+5.0 ps, 710
+buffers), but the incremental global route after the buffers were
+legalized ran 45 minutes on one thread and stopped with GRT-0232
+(congestion too high). The committed top therefore repairs nothing on its
+global routes, and its detailed route takes two passes.
+
+T20 then took the global routes with the partitions released (flow of
+``3b45668``) to two detailed-route passes (7 threads, 63 minutes, peak
+18.6 GB), the final stage and GDS:
+
+.. code-block:: text
+
+   pass    T19c / T19d (congested guides)   T20 (M7 counted in full)
+   0       286,094 in 43.6 minutes          25,033 in 30.1 minutes
+   1        75,313 in 45.3 minutes           9,075 in 32.8 minutes
+
+After the second pass the shorts are 3,871 (3,194 on M3), end-of-line
+keep-outs 2,909, and cut and metal spacing 1,380. Sign-off's routing check
+finds 8,829 markers and 2,843 shorts on T20 (T19c: 133,236 and 27,786),
+and no open net. Two thirds of the markers (5,907) lie in the north cap,
+between x = 60 and 140 um, east of the ingress FIFO's banks, where the
+cap's 19,608 cells share 46 um of height; the south cap holds 2,397
+and the three channels 525 together. The north cap is the next place to
+spread.

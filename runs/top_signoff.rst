@@ -243,3 +243,71 @@ miss setup are the partitions' north outputs (``pt_*`` into the next
 channel's adders, 126 to 166 paths over the top's share) and partition 0's
 and 3's north inputs; hold misses at FF on the inputs come from the top's
 side, which the top's flow no longer repairs after the tree.
+
+T20: layout, timing and logic groups
+------------------------------------
+
+T20 (``top_route.rst``: the history in the east of the south cap, the
+partitions released during global routing, two detailed-route passes)
+with P20e as its partition ran ``signoff run --only layout,timing,logic
+-j 4`` (own ``--out``, 28 minutes). The tree and its hold repair were built
+on early views of P20 (its clock-tree database); sign-off reads P20e's
+final views.
+
+.. code-block:: text
+
+   PASS   10 groups, grid, macros, power, parasitics, corners, structure,
+          crossings, exceptions, constrained, sdc among them
+   PASS   ir          1.49% VDD, 1.86% VSS against 2% (T19c: 2.28%, 2.33%)
+                      (its pending row is removed)
+   OPEN   slack       setup -107 ps at SS (213 of 22,300 endpoints, in the s
+                      divider); hold -60.5 ps at SS (386), -99.4 ps at TT,
+                      -128 ps at FF (1,596, partition 2's pt_data into c12)
+   OPEN   routing     8,829 markers, 2,843 shorts, no open net
+   OPEN   electrical  3,274 pins over the slew limit at SS (worst 3.04 ns)
+   OPEN   clocks      port skew 87.9 ps at SS against 55.6 ps (314 of 1,004
+                      port registers); clock slew passes
+   OPEN   size, equiv, rtl, placement: as on T19c (placement: index 1719
+          against 615)
+   SIGNOFF PARTIAL damselfly_qeq (its verdict line reads FAIL, for the ir row)
+
+Against T19c the setup miss fell from -881 ps to -107 ps and the hold miss
+at SS from -248 ps to -60.5 ps; the history's read path is no longer among
+the worst. The hold misses at FF are partition 2's outputs into channel
+c12, where the tree was balanced on an early view. The static drop now
+meets the top's 2%, with the mesh as before, on a layout whose buffers no
+longer crowd the south cap's top row. The project's checks on T20 with
+P20e: the scan shift passes (8 of 8 chains of 6,308 to 6,313 cells, none
+of the 35 SRAMs enabled in 6,513 shift cycles), as do
+``scripts/targets.py`` (channels 11.88 um, SLVT 0.8%, 586 of 70,581 cells)
+and ``scripts/legal_placement.py`` (721,148 cells on rows and sites, no
+overlap). The four-state reset run fails: 16 passed, 12 failed. Every
+control output stays known through the idle window, and from cycle 819
+of the traffic window the partitions' ``pt_valid`` go unknown, partition 0
+first and partition 3 three cycles later, then the other outputs; no
+status packet arrives. The cause is not yet traced.
+
+Flat timing of T20 with P20e
+----------------------------
+
+``scripts/flat_timing.py --worst 3`` on T20's and P20e's sign-off netlists
+and parasitics (own ``--out``, 185 s):
+
+.. code-block:: text
+
+   corner check   WNS ps    TNS ps      result
+   SS     setup   -286.1    -80,161.3   FAIL
+   SS     hold    -166.5    -89,746.8   FAIL
+   FF     hold    -138.5    -69,749.1   FAIL
+
+   crossing edges over their budgets: setup 4 of 16 (T19c: 6), hold 9 of 16
+   at SS (T19c: 8) and 11 of 16 at FF (T19c: 12)
+
+The setup misses are the partitions' north outputs (partitions 0, 1 and
+2, 145 to 180 paths over the top's 600 ps) and partition 2's south
+outputs (31 paths). The worst crossing path, -236.5 ps, is partition 0's
+``pt_valid`` into the north cap's reduction stage, 1,023 ps of it on the
+top's side. Flat setup reads 179 ps worse than sign-off's
+top run, which times the partitions by their views; the hold misses on the
+partitions' inputs are on the top's side (the top's flow repairs nothing
+after the tree).

@@ -28,52 +28,53 @@ bit for bit, the latency legs are unchanged, the sign-off mutant check
 catches 30 of 30 and 17 of 20, and both levels meet the placement timing
 target.
 
-The partition's layout is run P19e (flow of `1b39dd1`): the partition
-built again with its channel-facing pins in bands across its width, through
-the timing ECO stage. The clock-tree stage moves each leaf buffer beside
-its loads and splits a leaf whose loads straddle an SRAM (P18), and the ECO
-stage (`flow/eco.tcl`) repairs slew, setup and hold on the routed
-extraction and routes the block again, here in three passes to 1,370
-violations (P18e: 1,721). Its `signoff run` (both modes, 25 minutes on 6
-cores, own `--out`) passes 22 groups, clock slew among them, and fails
-slack by a few picoseconds on the paths to the moved port registers (setup
-−4.3 ps at SS on 4 endpoints, hold −0.7 ps at FF on 3). It leaves open
-routing (998 markers, 112 shorts), drc (57 markers), lvs (58 shorts) and
-electrical (5 slew misses, worst 0.3542 ns), each a pending row
-(`runs/partition_signoff.rst`, `runs/partition_route.rst`). The scan-shift,
-four-state and target scripts pass on its final netlist.
+The partition's layout is run P20e (flow of `e213d8a`, rebuilt from
+synthesis on a new machine): the partition with its channel-facing pins in
+bands, through the timing ECO stage, which now repairs to a 10 ps margin
+and routes the block again in up to ten passes. The passes after the third,
+which rework only the areas around each violation, took the router to no
+violation at all (P19e: 1,370 after three). Its `signoff run` (both modes,
+own `--out`, about 20 minutes on 5 cores) gives SIGNOFF OPEN: it passes
+routing, drc, lvs and electrical for the first time, with clock slew, port skew, IR drop and hold
+at every corner, and misses only setup, by 15.1 ps at SS on 9 paths to the
+`rv_data` port registers, whose last wire the ECO's reroute draws longer
+than the routes it repaired on (`runs/partition_signoff.rst`). The
+scan-shift, four-state and target scripts pass on its final netlist.
 
-The top's channels fit their nets since the partition's pins lie in bands
-(the fourth attempt on the top's routing, `runs/top_route.rst`). Every
-channel-facing pin group had stood between x = 82.5 and 155.2 um, while the
-stage logic behind them needs about 150 um of channel, so the channels'
-busiest cuts carried 1,978 to 2,504 nets against about 475 tracks (T18c).
-With the bands, and fences that give a logic cell to the fence that its
-fan-out cone reaches, the busiest cuts carry 232 to 371 nets, and the
-global route's overflow fell from 546,278 to 128,124 (T19c), most of it M7
-over the partitions, where the global router counts 3 tracks a gcell edge
-against 8.9. T19c (flow of `1b39dd1`) is the frozen RTL's first routed top: one detailed-route
-pass in 43 minutes (20.3 GB) left 286,094 violations, against T16's
-6,162,309. Its sign-off of the layout, timing and logic groups (own
-`--out`; drc and lvs left out for memory and time) reads setup −881 ps and
-hold −248 ps at SS, both worst in the history unit, whose logic the west
-of the south cap now crowds (`runs/top_signoff.rst`). The earlier three
-attempts, each on a traced cause, had missed: the macros' clocks on
-branches of their own (T16, 526,949), a shorter partition lead (T17,
-442,869) and the partial sums added in the channels (T18c, 546,278). The
+The top's global route is free of overflow since run T20
+(`runs/top_route.rst`). The global router halves a layer over any macro
+obstruction on the layer below where the default via is wide, so it had
+counted M7, the only layer over the partitions, at half its tracks and
+spilled the crossing nets onto M3 and M5 over the partitions, where no wire
+can go. The global-route stage now gives the partitions a copy of their
+master without the M6 obstruction while the router runs, with M6 blocked
+over them by routing obstructions, and puts the real master back before
+the database is saved: T20's overflow went from 138,955 to 0. T20 also
+moves the history macro to the east of the south cap, which took the
+history's read path out of the worst setup paths. Two detailed-route
+passes leave 9,075 violations (T19c after one: 286,094; T19d after two:
+75,313), two thirds of them in the north cap. Its sign-off of the layout,
+timing and logic groups reads setup −107 ps and hold −60.5 ps at SS and
+−128 ps at FF (T19c: −881, −248 and −188), port skew 87.9 ps, and a static
+drop of 1.49% and 1.86%, which now meets the top's 2.0%
+(`runs/top_signoff.rst`). The four-state reset run fails on T20's and
+P20e's netlists (12 of 28), a new miss whose cause is not yet traced.
+The earlier attempts on the top's routing, each on a traced cause, had
+missed: the macros' clocks on branches of their own (T16, 526,949 of
+overflow), a shorter partition lead (T17, 442,869), the partial sums added
+in the channels (T18c, 546,278) and the pins in bands (T19c, 128,124). The
 top's supply has an M8 and M9 mesh at a 5 um pitch, added in the final
-stage; T19c's static drop is 2.28% (VDD) and 2.33% (VSS) against the top's
-2.0%. Figures below are the flow's own unless named otherwise; all rest on
-the SRAMs' typical-only timing views and are estimates. Each figure is that
-of the run and commit named beside it.
+stage. Figures below are the flow's own unless named otherwise; all rest
+on the SRAMs' typical-only timing views and are estimates. Each figure is
+that of the run and commit named beside it.
 
 ![routed partition](runs/qeq_partition_routed.png)
 
-The routed partition (run P19e), M1 to M6 without vias.
+The routed partition (run P20e), M1 to M6 without vias.
 
 ![routed top](runs/damselfly_qeq_routed.png)
 
-The routed top (run T19c, one detailed-route pass), M1 to M6 without vias;
+The routed top (run T20, two detailed-route passes), M1 to M6 without vias;
 the partitions show as their abstracts.
 
 | target | limit | measured | source |
@@ -82,70 +83,74 @@ the partitions show as their abstracts.
 | up leg, last partial to the north port | 6 cycles | 5 | `scripts/latency_legs.py`, RTL `ac7bf81` (as at `5f9a167`) |
 | down leg, totals to α or β in use | 24 cycles | 20 (22 for μ) | `scripts/latency_legs.py`, RTL `ac7bf81` (as at `5f9a167`) |
 | partition placed timing at SS, 5% OCV, 35 ps | WNS ≥ −56 ps | −1.4 ps, TNS −1.4 ps | run P10, RTL `ea477b5`, flow `e97a786` |
-| top placed timing at SS | WNS ≥ −56 ps | −31.5 ps, TNS −901.3 ps (T19c, pins in bands); −1.5 ps (T18) | runs T19c (flow `1b39dd1`) and T18 (RTL and flow `ac7bf81`) |
-| partition after the clock tree, SS setup and FF hold | 0 | +3.3 ps setup, +2.7 ps hold, 7,444 hold buffers (P19); +0.6 ps, +0.8 ps (P18) | runs P19 (flow `1b39dd1`) and P18 (flow `3b3ab3e`) |
-| partition global route | no overflow | 0 overflow; setup −1.4 ps, hold +0.2 ps (P19); setup −4.9 ps, hold −4.3 ps (P18) | runs P19 (flow `1b39dd1`) and P18 (flow `3b3ab3e`) |
-| partition detailed route | 0 violations | 1,370 after the ECO stage's three passes (P19e); 1,244 after its own three (P19); 1,721 after the ECO stage's three passes in 69 minutes on 7 threads (P18e); 1,827 after three (P18); 2,985 after three (P15b); 10,964 after three (P12), 12,363 after three on P13's placement (P14) (open) | runs P19 and P19e (flow `1b39dd1`), P18 (flow `3b3ab3e`), P15b (flow `2d5b488`), P12 (flow `9e4295b`), P14 |
-| top after the clock tree, SS setup and FF hold | 0 | T19c: −91.8 ps setup (the history unit), −26.5 ps hold (scan hops), 13,759 hold buffers, on P18's final views (open); T18c: +2.0 ps setup, −4.1 ps hold, 11,835 hold buffers, on P13's final views; T17: −12.8 ps setup, −31.5 ps hold, 9,516 hold buffers on its early views | runs T19c (flow `1b39dd1`), T18c (flow `37168b4`) and T17 (flow `224253d`), `runs/top_clock_tree.rst`, `runs/top_route.rst` |
-| top global route | no overflow | 128,124 with the partition's pins in bands (T19c, the fourth attempt; channels' busiest cuts 232 to 371 nets against about 475 tracks, the rest M7 over the partitions as the router counts it); missed by three attempts before: 526,949 (T16), 442,869 (T17), 546,278 (T18c), each after eight passes (open) | runs T16 to T19c, `runs/top_route.rst` |
-| SRAM clock lead over the registers' mean arrival | about 40 ps | 28.1 to 57.9 ps in the partition (P19; 20.1 to 47.5 ps in P18); 33.1 to 48.8 ps at the top, partition pins 91.4 to 122.9 ps ahead of their registers against a 115 ps lead (T19c) | `4_cts_sram_clocks.txt` |
-| partition utilization | 54% at the floorplan | 53.0% at the floorplan, 60.1% in the final layout | `scripts/targets.py`, run P19e |
-| channel width | at most 12 um | 11.88 um (c23, c12, c01) | `scripts/targets.py`, run T19c |
-| SLVT share | at most 32% of cells | 1.8% partition (1,129 of 63,193, P19e), 1.1% top (781 of 71,299, T19c) | `scripts/targets.py`, runs P19e and T19c |
+| top placed timing at SS | WNS ≥ −56 ps | −3.1 ps, TNS −5.2 ps (T20, history in the east); −31.5 ps (T19c); −1.5 ps (T18) | runs T20 (flow `963bfd7`), T19c (flow `1b39dd1`) and T18 (RTL and flow `ac7bf81`) |
+| partition after the clock tree, SS setup and FF hold | 0 | +3.3 ps setup, +2.7 ps hold, 7,444 hold buffers (P20, as P19); +0.6 ps, +0.8 ps (P18) | runs P20 (flow `6e0e32d`), P19 (flow `1b39dd1`) and P18 (flow `3b3ab3e`) |
+| partition global route | no overflow | 0 overflow; setup −1.4 ps, hold +0.2 ps (P20, as P19); setup −4.9 ps, hold −4.3 ps (P18) | runs P20 (flow `6e0e32d`) and P18 (flow `3b3ab3e`) |
+| partition detailed route | 0 violations | 0 after the ECO stage's eight passes (P20e: 16,870, 2,533, 1,461, 83, 25, 24, 24, 0; 2 hours 12 minutes on 8 threads); 1,370 after three (P19e) | runs P20e (flow `e213d8a`) and P19e (flow `1b39dd1`), `runs/partition_route.rst` |
+| top after the clock tree, SS setup and FF hold | 0 | T20: +2.0 ps setup, −68.7 ps hold at FF (c23's db_data into partition 2), on P20's early views (open); T19c: −91.8 ps setup (the history unit), −26.5 ps hold; T18c: +2.0 ps, −4.1 ps on P13's final views | runs T20 (flow `963bfd7`), T19c (flow `1b39dd1`), T18c (flow `37168b4`), `runs/top_clock_tree.rst`, `runs/top_route.rst` |
+| top global route | no overflow | 0, with the partitions' M6 obstruction released while the router runs (T20; 138,955 without the release); missed by four attempts before: 526,949 (T16), 442,869 (T17), 546,278 (T18c), 128,124 (T19c) | run T20 (flow `fd1038f`, as at `3b45668`), `runs/top_route.rst` |
+| SRAM clock lead over the registers' mean arrival | about 40 ps | 28.1 to 57.9 ps in the partition (P20, as P19); 28.2 to 49.3 ps at the top, partition pins 78.3 to 123.1 ps ahead of their registers against a 115 ps lead (T20) | `4_cts_sram_clocks.txt`, runs P20 and T20 |
+| partition utilization | 54% at the floorplan | 53.0% at the floorplan, 60.5% in the final layout | `scripts/targets.py`, run P20e |
+| channel width | at most 12 um | 11.88 um (c23, c12, c01) | `scripts/targets.py`, run T20 |
+| SLVT share | at most 32% of cells | 1.7% partition (1,139 of 65,280, P20e), 0.8% top (586 of 70,581, T20) | `scripts/targets.py`, runs P20e and T20 |
 | partition size, synthesized | 75,000 (1.5 × 50,000) | 49,754 cells | `make partition-synth`, RTL `ea477b5` |
 | top size, synthesized, buffers aside | 45,000 (1.5 × 30,000) | 48,740 (open; 50,728 at `5f9a167`) | signoff size check on T18's synthesis, RTL `ac7bf81` |
 | coverage, lines and branches | 90% | 98.9% and 98.3% | signoff coverage in CI, RTL `ac7bf81` |
 | partition coverage, lines and branches | 90% | 99.0% and 98.3% | signoff coverage of `qeq_partition` in CI |
 | mutants caught, all and control | 85% and 70% | 100% (30 of 30, one more equivalent) and 85% (17 of 20) | signoff mutants, RTL `ac7bf81`, bench of `b8c7e1c` |
-| partition sign-off, both modes | SIGNOFF PASS | SIGNOFF FAIL on slack (a pending row); open routing, drc, lvs, electrical (each a pending row); 22 groups pass, clock slew among them | `signoff run --record`, run P19e, 25 minutes on 6 cores, `runs/partition_signoff.rst` |
-| partition signed-off timing | 0 | P19e: setup −4.3 ps at SS (4 endpoints), hold −0.7 ps at FF (3) (open); P18e, pins centred: met at every corner, setup +7.6 ps at SS, hold +3.2 ps at FF | `signoff run`, runs P19e and P18e |
-| partition power and IR drop | as specified | 57.5 mW; IR drop passes (estimate, SRAM powers as specified) | `signoff run`, run P19e |
-| scan shift through every chain, partition | all chains, no SRAM enabled | 8 of 8 chains, 1,249 to 1,250 cells each; no SRAM enabled in 1,450 shift cycles | `scripts/scan_shift.py`, run P19e |
-| four-state reset, partition | no control output unknown | 4 passed, 0 failed | `scripts/four_state_reset.py --netlist`, run P19e |
-| flat timing, both levels | 0, and each crossing path within its budget | setup −881.4 ps, hold −247.8 ps at SS and −187.5 ps at FF; setup over budget on 6 of 16 edges, hold on 8 at SS and 12 at FF (open; T16 with P13: −1,399.1 ps, 14 edges over) | `scripts/flat_timing.py` on T19c's and P19e's sign-off parasitics, `runs/top_signoff.rst` |
-| top detailed route | 0 violations | 286,094 after one pass in 43 minutes, final layout and GDS (open); T16: 6,162,309 | run T19c, flow `1b39dd1`; run T16, flow `36ff737`; `runs/top_route.rst` |
-| top sign-off, both modes | SIGNOFF PASS | no verdict: the layout, timing and logic groups only (SIGNOFF PARTIAL), 10 of them pass; open slack, routing, electrical, clocks, ir, size; equiv, rtl and placement are 'tool:' rows; drc and lvs not run (memory and time; lvs grew past 43.5 GB on T16) (open) | `signoff run --only layout,timing,logic` on run T19c, `runs/top_signoff.rst` |
-| top signed-off timing | 0 | setup −881 ps at SS (671 endpoints), hold −248 ps at SS and −188 ps at FF (open); T16: −1,399 ps, −541 ps and −441 ps | `signoff run`, runs T19c and T16 |
-| top static IR drop | 2.0% per rail (the top's share of 3%) | 2.28% VDD and 2.33% VSS with the M8 and M9 mesh at 5 um (T19c); T16: 2.30% and 2.07% with it, 4.69% and 4.49% without (open, estimate: SRAM powers as specified) | `signoff run` on run T19c, `runs/top_signoff.rst` |
-| scan shift through every chain, top | all chains, no SRAM enabled | 8 of 8 chains, 6,308 to 6,313 cells each; none of the 35 SRAMs enabled in 6,513 shift cycles | `scripts/scan_shift.py`, run T19c |
-| four-state reset, top | no control output unknown | 28 passed, 0 failed | `scripts/four_state_reset.py --netlist` on T19c's and P19e's final netlists |
+| partition sign-off, both modes | SIGNOFF PASS | SIGNOFF OPEN: 27 groups pass, routing, drc, lvs and electrical among them for the first time; slack is open (a pending row) | `signoff run --record` and a second run after the stale rows were removed, run P20e, 18 and 20 minutes, `runs/partition_signoff.rst` |
+| partition signed-off timing | 0 | P20e: setup −15.1 ps at SS (9 endpoints, to the `rv_data` port registers) (open), hold met at every corner (+2.7 ps at FF); P19e: −4.3 ps, −0.7 ps | `signoff run`, runs P20e and P19e |
+| partition power and IR drop | as specified, 1.0% drop | 57.5 mW; 0.65% VDD, 0.58% VSS (estimate, SRAM powers as specified) | `signoff run`, run P20e |
+| scan shift through every chain, partition | all chains, no SRAM enabled | 8 of 8 chains, 1,249 to 1,250 cells each; no SRAM enabled in 1,450 shift cycles | `scripts/scan_shift.py`, run P20e |
+| four-state reset, partition | no control output unknown | 4 passed, 0 failed | `scripts/four_state_reset.py --netlist`, run P20e |
+| flat timing, both levels | 0, and each crossing path within its budget | setup −286.1 ps, hold −166.5 ps at SS and −138.5 ps at FF; setup over budget on 4 of 16 edges, hold on 9 at SS and 11 at FF (open; T19c: −881.4 ps, 6 edges over) | `scripts/flat_timing.py` on T20's and P20e's sign-off parasitics, `runs/top_signoff.rst` |
+| top detailed route | 0 violations | 9,075 after two passes in 63 minutes (25,033 after the first), final layout and GDS (open); T19c: 286,094 after one | run T20 (flow `3b45668`); run T19c (flow `1b39dd1`); `runs/top_route.rst` |
+| top sign-off, both modes | SIGNOFF PASS | no verdict: the layout, timing and logic groups only, 10 of them pass and ir passes for the first time (its stale row is removed); open slack, routing (8,829 markers, 2,843 shorts), electrical, clocks (port skew 87.9 ps), size; equiv, rtl and placement are 'tool:' rows; drc and lvs not run (memory and time) (open) | `signoff run --only layout,timing,logic` on run T20, `runs/top_signoff.rst` |
+| top signed-off timing | 0 | setup −107 ps at SS (213 endpoints), hold −60.5 ps at SS and −128 ps at FF (open); T19c: −881 ps, −248 ps and −188 ps | `signoff run`, runs T20 and T19c |
+| top static IR drop | 2.0% per rail (the top's share of 3%) | 1.49% VDD and 1.86% VSS with the M8 and M9 mesh at 5 um (T20); T19c: 2.28% and 2.33% (estimate: SRAM powers as specified) | `signoff run` on run T20, `runs/top_signoff.rst` |
+| scan shift through every chain, top | all chains, no SRAM enabled | 8 of 8 chains, 6,308 to 6,313 cells each; none of the 35 SRAMs enabled in 6,513 shift cycles | `scripts/scan_shift.py`, run T20 |
+| four-state reset, top | no control output unknown | 16 passed, 12 failed on T20's and P20e's netlists: from cycle 819 of the traffic window the partitions' `pt_valid`, then the other outputs, go unknown (open, cause not traced); T19c with P19e: 28 passed | `scripts/four_state_reset.py --netlist`, runs T20 and P20e |
 
 Open items, each in `signoff/pending` where sign-off judges it:
 
-- The partition's timing and routing: with the pins in bands, the paths
-  to the moved `rv_*` and `db_*` port registers miss sign-off by 4.3 ps of
-  setup and 0.7 ps of hold (P19e), after the ECO stage had repaired them to
-  0.0 ps and +5.0 ps on its own extraction; the ECO has no setup margin.
-  The ECO's three route passes leave 1,370 violations; the router's later
-  passes, which rework only the areas around a violation, have not run.
-  Its 58 shorts are LVS's, and the 57 DRC markers follow from the same
-  layout. Five pins remain over the slew limit (worst 0.3542 ns). The ECO
-  routes the whole block again, since the router could not start from the
-  routed wires (run E15).
-- The top's routing (`runs/top_route.rst`): with the pins in bands the
-  channels fit their nets, and T19c's global route is left with 128,124 of
-  overflow, mostly M7 over the partitions, where the global router counts
-  3 tracks a gcell edge against 8.9. Its one committed detailed-route pass
-  leaves 286,094 violations (27,786 shorts in sign-off's routing check);
-  two more passes on the same global route (T19d, not signed off) take
-  them to 75,313 and 72,526 in 45 and 37 minutes. The load has
-  moved into the south cap, whose west third now holds the link, the
-  broadcast unit and the history under the bands and the link pins; the
-  history unit's read path there misses setup by 881 ps and its SRAM's
-  outputs hold by 248 ps (both at SS), and the top's flow repairs nothing
-  after the tree. The next step is to spread the south cap.
-- The top's sign-off on T19c ran the layout, timing and logic groups
+- The partition's setup: P20e misses sign-off by 15.1 ps at SS on 9
+  paths from the t multiplier's product to the `rv_data` port registers,
+  after the ECO stage had met +10.1 ps on its own extraction. The ECO
+  repairs on the routes that it then removes and routes the block again,
+  which draws these paths' last wire longer (22 fF), so no margin taken
+  before the reroute is sure to hold. The next step is a timing ECO on the
+  final routes with sign-off's parasitics, touching only the nets it
+  changes.
+- The top's routing (`runs/top_route.rst`): the global route is free of
+  overflow since T20, and two detailed-route passes leave 9,075
+  violations (8,829 markers and 2,843 shorts in sign-off's check, no open
+  net), two thirds in the north cap, whose 19,608 cells share 46 um of
+  height; the south cap holds most of the rest. The next steps are the
+  router's later passes and more room in the north cap.
+- The top's timing: setup −107 ps at SS (213 endpoints, in the s divider)
+  and hold −128 ps at FF (partition 2's outputs into channel c12). The
+  tree and its hold repair were built on early views of the partition
+  (its clock-tree database), and the top repairs nothing after the tree:
+  the repair on its global routes met timing on T20, but the incremental
+  global route after it stopped with GRT-0232 after 45 minutes, so it is
+  off. Flat timing reads setup −286.1 ps with 4 of 16 crossing edges over
+  their budget.
+- The four-state reset run on T20's and P20e's final netlists fails (16
+  passed, 12 failed): the partitions' `pt_valid` go unknown from cycle 819
+  of the traffic window. It passed on T19c with P19e (28 passed), and the
+  partition alone passes; the cause is not yet traced.
+- The top's sign-off on T20 ran the layout, timing and logic groups
   only: drc alone is about 20 core-hours at the top (356 windows of 3 to 4
   minutes and up to 9 GB each), and LVS on T16, with the partitions drawn
   in, grew past 43.5 GB while tracing on this 47 GB machine. Port skew
-  (194 ps at SS against 56 ps), slew (4,118 pins, from the unfinished
-  route) and IR drop (2.28% and 2.33% against 2%, with the mesh) fail
-  besides. Sign-off's placement check runs OpenROAD's `check_placement`,
+  (87.9 ps at SS against 56 ps) and slew (3,274 pins, from the unfinished
+  route) fail besides; IR drop now passes (1.49% and 1.86%).
+  Sign-off's placement check runs OpenROAD's `check_placement`,
   which stops with a range error on the top's fence regions, as it does in
   the flow (without the regions, on a scratch copy, it runs clean); that
   row is pending as a tool fault, and `scripts/legal_placement.py` stands
-  in (every placed cell on a row, on a site, without overlap: T19c's
-  721,647 placed cells pass; it fails on a cell moved by a tenth of a
+  in (every placed cell on a row, on a site, without overlap: T20's
+  721,148 placed cells pass; it fails on a cell moved by a tenth of a
   site). The equivalence and RTL checks find partition 3's `scan_in` pins
   joined to the top's own scan segment, where the RTL joins them to the
   `scan_in` ports; `[[inserted]]` takes only ports, so those rows are
@@ -163,15 +168,15 @@ Open items, each in `signoff/pending` where sign-off judges it:
   functional mode the two 600 ps budgets leave the top's wire no time. The
   flat timing script judges those paths by flat slack alone.
 - `make signoff` has not run end to end; its time is not yet known. On
-  the present machine: the partition from floorplan to its three timing
-  views 2 hours 52 minutes on 8 threads (P19: placement 5 minutes, tree and
-  global route about 30, three detailed-route passes about 55, the ECO
-  stage about 75 with a peak of 28 GB), its `signoff run` 25 minutes on 6
-  cores; the top's placement 6 to 10 minutes, its tree 26 to 39 minutes
-  and its global route 18 to 20 minutes on 5 to 6 threads, one
-  detailed-route pass 43 minutes on 7 (T19c, 20.3 GB), its final stage and
-  GDS under 2 minutes, its layout, timing and logic groups of sign-off 30
-  minutes on 4 cores, and the project's scan-shift run on it 6 minutes.
+  the present machine: the partition from synthesis to its three timing
+  views 3 hours 57 minutes on 8 threads (P20: synthesis, floorplan and
+  placement 5 minutes, tree 3, global route 12, three detailed-route
+  passes 74, the ECO stage 2 hours 18 minutes with a peak of 28 GB), its
+  `signoff run` 18 minutes on 6 cores; the top's placement 5 minutes, its
+  tree 21 and its global route about 9 on 7 threads, two detailed-route
+  passes 63 minutes (T20, 18.6 GB), its final stage and GDS under 2
+  minutes, its layout, timing and logic groups of sign-off 28 minutes on 4
+  cores, and the project's scan-shift run on it 4 minutes.
 
 ## Layout
 
