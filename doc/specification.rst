@@ -609,6 +609,10 @@ along the strip.
 Macros are placed only in the orientations R0, R180, MX and MY, because a
 FinFET SRAM can't be turned by 90 degrees. The history macro therefore
 stands upright (16.72 × 84 um) in the south cap, which is about 90 um tall.
+It stands 12 um in from the cap's east edge with its pins facing west, so
+that its unit's logic leaves the west of the cap, under partition 3's
+``db_`` and ``rv_`` pins, to the link and broadcast units. It meets only
+the broadcast unit, through registers at both ends.
 
 Each partition is 197.96 × 178.20 um, since two stacked 256x128 macros are
 168 um tall and the width follows from the 54% starting utilization. The pair-list macros stand in two columns on the west and east
@@ -622,6 +626,10 @@ near the ``pr_``, ``sc_`` and ``pt_`` pins.
 The top routes on M1 to M7 in the caps and channels and only on M7 (vertical)
 over the partitions, so every north-south bus runs on M7 over the
 partitions and is registered in each channel. M8 and M9 carry only power.
+The global router halves M7 over any block that obstructs M6, so while it
+runs the partitions take a copy of their abstract without the M6
+obstruction and M6 is blocked over them by routing obstructions; the
+detailed router and sign-off see the abstract as it is.
 The channels are 44 rows (11.88 um) wide, within the 12 um allowed. Every
 net that crosses a partition is buffered in a channel or a cap, and at 38
 rows channel c12 could not hold those buffers beside its own registers.
