@@ -285,7 +285,12 @@ overlap). The four-state reset run fails: 16 passed, 12 failed. Every
 control output stays known through the idle window, and from cycle 819
 of the traffic window the partitions' ``pt_valid`` go unknown, partition 0
 first and partition 3 three cycles later, then the other outputs; no
-status packet arrives. The cause is not yet traced.
+status packet arrives. With P20's netlist from before the ECO stage in
+place of P20e's, the run fails the same way, to the cycle, so the ECO's
+cells are not the cause. With T20's own netlists in place of its final
+one, the placed netlist passes (28 passed) and the clock-tree stage's
+fails the same way, to the cycle, so the cause lies in the top's
+clock-tree stage (its tree, taps and repairs); it is not yet traced.
 
 Flat timing of T20 with P20e
 ----------------------------

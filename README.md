@@ -138,7 +138,9 @@ Open items, each in `signoff/pending` where sign-off judges it:
 - The four-state reset run on T20's and P20e's final netlists fails (16
   passed, 12 failed): the partitions' `pt_valid` go unknown from cycle 819
   of the traffic window. It passed on T19c with P19e (28 passed), and the
-  partition alone passes; the cause is not yet traced.
+  partition alone passes. T20's placed netlist passes and its clock-tree
+  stage's fails the same way, so the cause lies in the top's clock-tree
+  stage; it is not yet traced.
 - The top's sign-off on T20 ran the layout, timing and logic groups
   only: drc alone is about 20 core-hours at the top (356 windows of 3 to 4
   minutes and up to 9 GB each), and LVS on T16, with the partitions drawn
