@@ -708,13 +708,43 @@ read_sdc_strict $sdc_files(func)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Slew and capacitance on the legalized buffers
+# Where the settings give rounds (tree_slew_rounds), slew and capacitance
+# are repaired again on the placed database, scan_en's case analysis lifted
+# so that its tree is repaired too, and legalized, round after round. At the
+# top, legalization moves the placement's repair buffers from over the
+# partitions into the channels, up to 1,500 um away, and nothing had
+# repaired their nets since: T22's clock-tree database held 2,267 pins over
+# the slew limit on placement estimates, the worst 4.79 ns on the scan_en
+# tree, whose buffers each drove 9 to 19 registers over 600 to 980 um; at
+# sign-off T22 had 3,499 such pins at SS. On that database two rounds left
+# 310, the worst 0.44 ns, and a third 363: its new buffers, legalized,
+# broke as many nets as it mended.
+proc repair_slew_rounds {} {
+  global tree_slew_rounds tree_slew_margin hold_displacement
+  if {![info exists tree_slew_rounds]} {
+    return
+  }
+  for {set round 1} {$round <= $tree_slew_rounds} {incr round} {
+    estimate_parasitics -placement
+    unset_case_analysis [get_ports scan_en]
+    repair_design -slew_margin $tree_slew_margin
+    set_case_analysis 0 [get_ports scan_en]
+    join_fences
+    detailed_placement -max_displacement $hold_displacement
+  }
+  estimate_parasitics -placement
+}
+repair_slew_rounds
+
 # Setup, then hold at both corners
 # Legalizing the hold buffers moves cells on setup paths, so setup is
-# repaired once more after they are placed.
+# repaired once more after they are placed, and slew again before that.
 repair_timing -setup -setup_margin $setup_margin_ps -max_passes $repair_passes
 repair_hold
 join_fences
 detailed_placement -max_displacement $hold_displacement
+repair_slew_rounds
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin_ps -max_passes $repair_passes
 join_fences
@@ -745,4 +775,9 @@ puts $summary "setup_tns_ps [format %.1f [total_negative_slack -max]]"
 puts $summary "hold_wns_ps [format %.1f [worst_slack -min]]"
 puts $summary "mean_clock_arrival_ss_ps [format %.1f [mean_clock_arrival clk ss]]"
 puts $summary "mean_clock_arrival_ff_ps [format %.1f [mean_clock_arrival clk ff]]"
+report_check_types -max_slew -max_capacitance -violators -corner ss > $reports/4_cts_drv.rpt
+set handle [open $reports/4_cts_drv.rpt]
+set violators [regexp -all {VIOLATED} [read $handle]]
+close $handle
+puts $summary "slew_capacitance_violators_ss $violators"
 close $summary

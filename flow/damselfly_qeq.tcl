@@ -189,14 +189,31 @@ set sram_buffer_delay_ps 65
 # partition 2's outputs in channel c12, whose registers arrive 65 ps after
 # partition 1's in c01. Led from its own registers by 115 ps, the middle of
 # the corners' windows, the top took 11,835 (T18c).
+# Those views had no wires (flow/abstract.tcl had extracted the partition
+# without annotating the timer). On P20v's views with their wires, T22,
+# built with the lead of 115 ps, read the partitions' outputs at setup
+# -73.0, -67.2, -36.2 and +315.2 ps at SS (partitions 1, 2, 0, 3), their
+# inputs' hold at -122.2, -85.3, -149.4 and -170.3 ps, their inputs' setup
+# at +511.6 ps or more and their outputs' hold at +3.0 ps or more at FF. A
+# lead longer by x moves the first two by +x and the last two by -x (by
+# about 0.6x at FF): 95 ps more puts every output's setup 22 ps or more
+# clear and leaves hold, on paths with setup to spare, to the repair.
 set block_clock_reference local
-set block_clock_latency_ps 115
+set block_clock_latency_ps 210
 # The tree's buffers over the partitions are moved to the nearest fence,
 # which can lie further than the legalizer's default window of 27 um. The
 # windows are in um.
 set clock_displacement {1500 300}
-set hold_margin_ps 5
+# Flat timing reads hold at the partitions' inputs about 30 ps worse than
+# the views do (T22: the 5% derate on the partition's own clock path, which
+# the views do not carry, about 20 ps, and the clock pin's slew about 10),
+# so the top repairs hold with a margin of 15 ps where 5 ps covers the
+# flow's own error against sign-off.
+set hold_margin_ps 15
 set hold_displacement {1500 300}
+# Slew rounds after the tree (flow/cts.tcl), with a margin in percent
+set tree_slew_rounds 2
+set tree_slew_margin 20
 set hold_buffer_percent 40
 
 # Routing
@@ -229,6 +246,7 @@ set route_clock_ndr 0
 # with GRT-0232 (congestion too high).
 set route_repair 1
 set route_repair_reroute full
-# Four detailed-route passes. The first two left 25,033 and 9,075
-# violations on T20's guides.
-set route_iterations 3
+# Eight detailed-route passes. The first two left 25,033 and 9,075
+# violations on T20's guides; T22's four passes left 20,674, 5,559, 5,156
+# and 654, the last pass taking 7 minutes of the stage's 91.
+set route_iterations 7
