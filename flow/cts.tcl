@@ -708,18 +708,40 @@ read_sdc_strict $sdc_files(func)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Slew and capacitance on the legalized buffers
-# Where the settings give rounds (tree_slew_rounds), slew and capacitance
-# are repaired again on the placed database, scan_en's case analysis lifted
-# so that its tree is repaired too, and legalized, round after round. At the
-# top, legalization moves the placement's repair buffers from over the
-# partitions into the channels, up to 1,500 um away, and nothing had
-# repaired their nets since: T22's clock-tree database held 2,267 pins over
-# the slew limit on placement estimates, the worst 4.79 ns on the scan_en
-# tree, whose buffers each drove 9 to 19 registers over 600 to 980 um; at
-# sign-off T22 had 3,499 such pins at SS. On that database two rounds left
-# 310, the worst 0.44 ns, and a third 363: its new buffers, legalized,
-# broke as many nets as it mended.
+# Slew and capacitance on the shift tree
+# Where the settings give rounds (tree_slew_rounds), the scan_en tree's
+# nets, traced from the port through its buffers, are repaired again for
+# slew and capacitance on the placed database, with scan_en's case analysis
+# lifted and every other net held untouched, and legalized, round after
+# round. At the top, legalization had moved the tree's buffers from over
+# the partitions into the channels, and the sign-off of T22 found its
+# buffers each driving 9 to 19 registers over 600 to 980 um, up to 3.16 ns
+# of slew at SS. Repairing every net so (run T23, two rounds before the
+# setup repair and two after the hold buffers) took T22's clock-tree
+# database from 2,267 pins over the slew limit to 609, but added 6,682
+# buffers that legalization spread through the channels: global route then
+# ended with 102,608 of overflow where T22's had none.
+proc shift_tree_nets {} {
+  set block [ord::get_db_block]
+  set nets {}
+  set front [list [[$block findBTerm scan_en] getNet]]
+  while {[llength $front]} {
+    set next {}
+    foreach net $front {
+      dict set nets [$net getName] 1
+      foreach load [$net getITerms] {
+        if {![$load isInputSignal]} continue
+        if {![regexp {^(BUF|INV)} [[[$load getInst] getMaster] getName]]} continue
+        set output [[$load getInst] findITerm Y]
+        if {[$output getNet] ne "NULL" && ![dict exists $nets [[$output getNet] getName]]} {
+          lappend next [$output getNet]
+        }
+      }
+    }
+    set front $next
+  }
+  return [dict keys $nets]
+}
 proc repair_slew_rounds {} {
   global tree_slew_rounds tree_slew_margin hold_displacement
   if {![info exists tree_slew_rounds]} {
@@ -727,9 +749,22 @@ proc repair_slew_rounds {} {
   }
   for {set round 1} {$round <= $tree_slew_rounds} {incr round} {
     estimate_parasitics -placement
+    set names [shift_tree_nets]
+    puts "Shift tree round $round: [llength $names] nets"
+    set tree {}
+    foreach name $names {
+      set net [get_nets -quiet $name]
+      if {![llength $net]} {
+        error "shift tree net $name not found by the timer"
+      }
+      lappend tree $net
+    }
+    set_dont_touch [get_nets *]
+    unset_dont_touch $tree
     unset_case_analysis [get_ports scan_en]
     repair_design -slew_margin $tree_slew_margin
     set_case_analysis 0 [get_ports scan_en]
+    unset_dont_touch [get_nets *]
     join_fences
     detailed_placement -max_displacement $hold_displacement
   }
@@ -739,12 +774,11 @@ repair_slew_rounds
 
 # Setup, then hold at both corners
 # Legalizing the hold buffers moves cells on setup paths, so setup is
-# repaired once more after they are placed, and slew again before that.
+# repaired once more after they are placed.
 repair_timing -setup -setup_margin $setup_margin_ps -max_passes $repair_passes
 repair_hold
 join_fences
 detailed_placement -max_displacement $hold_displacement
-repair_slew_rounds
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin_ps -max_passes $repair_passes
 join_fences

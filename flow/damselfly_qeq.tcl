@@ -211,7 +211,10 @@ set clock_displacement {1500 300}
 # flow's own error against sign-off.
 set hold_margin_ps 15
 set hold_displacement {1500 300}
-# Slew rounds after the tree (flow/cts.tcl), with a margin in percent
+# Slew rounds on the scan_en tree after the tree (flow/cts.tcl), with a
+# margin in percent: on T22's clock-tree database two rounds added 288
+# buffers and left 27 of its pins over the limit, the worst at 0.50 ns
+# (4.79 ns before).
 set tree_slew_rounds 2
 set tree_slew_margin 20
 set hold_buffer_percent 40
@@ -246,7 +249,7 @@ set route_clock_ndr 0
 # with GRT-0232 (congestion too high).
 set route_repair 1
 set route_repair_reroute full
-# Eight detailed-route passes. The first two left 25,033 and 9,075
+# Six detailed-route passes. The first two left 25,033 and 9,075
 # violations on T20's guides; T22's four passes left 20,674, 5,559, 5,156
 # and 654, the last pass taking 7 minutes of the stage's 91.
-set route_iterations 7
+set route_iterations 5
