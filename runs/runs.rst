@@ -549,6 +549,29 @@ views and is an estimate.
      - 21
      - 20,674, 5,559, 5,156, 654 router violations
      - 54,480
+   * - T23
+     - ``ac7bf81``
+     - top
+     - T22's placement; lead 210 ps on P20v's views with wires, slew repaired
+       on every net after the tree and after the hold buffers (stopped in
+       global route's hold repair)
+     - −1.1 after the tree
+     - −1.1 after the tree
+     - +11.5 after the tree, −185.5 before global route's repair
+     - 102,608
+     - not run
+     - as T22 (80,181 after the tree against T22's 70,832)
+   * - T24
+     - ``ac7bf81``
+     - top
+     - as T23 with the slew rounds on the scan_en tree alone, six
+       detailed-route passes
+     - +1.9 after the tree, +0.2 at global route
+     - 0 at global route
+     - +8.9 after the tree, −20.8 at global route
+     - 18 after the repair's last full global route (0 before)
+     - 22,771, 6,893, 6,375, 1,256, 648, 418 router violations (80 minutes); threshold-swap stage: setup −31.0, hold −107.0 (SS) and −133.6 (FF) on its extraction; not signed off
+     - as T22 (72,654 after the tree)
 
 The flow scripts of these runs are those of ``c3d8a0d``, apart from comment
 wording and the top's grid and macro scripts, which changed after T1. P3 was
@@ -608,3 +631,6 @@ floorplan on T18's synthesis, both on P20e's final views for the tree
 and P20v's from the global route on, 7 threads a stage;
 T22's threshold-swap stage is that of ``552249f``. The pictures are now
 P20e's and T22's.
+T23 ran the flow of ``eedc7e1`` and T24 that of ``8319435`` from the tree
+on T22's placement, with P20v's views (those of ``007eb02``, with their
+wires) throughout, 8 threads a stage (``top_clock_tree.rst``).

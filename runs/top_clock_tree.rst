@@ -413,3 +413,77 @@ the same stage on T17's placement, that is the RTL of ``5f9a167``, for a
 comparison of the two RTLs on one tree (``top_route.rst``). The settings of
 the top now take T18c's: ``block_clock_reference local``, a lead of
 115 ps and eight pad rounds.
+
+The lead on the wired views (T23, T24)
+--------------------------------------
+
+The lead of 115 ps was set on partition views without wires
+(``top_signoff.rst``). T22's final database, timed on P20v's views with
+their wires and sign-off's extracted parasitics
+(one OpenSTA session a corner, the worst slack through each partition's
+pins), shows where the partitions' clock pins now stand:
+
+.. code-block:: text
+
+   partition               0        1        2        3
+   SS inputs, setup    +605.9   +611.1   +580.5   +511.6
+   SS inputs, hold     -149.4   -122.2    -85.3   -170.3
+   SS outputs, setup    -36.2    -73.0    -67.2   +315.2
+   SS outputs, hold    +224.6    +76.9    +74.0   +144.3
+   FF inputs, hold     -144.5   -108.6    -77.8   -144.6
+   FF outputs, hold    +108.5     +3.0     +8.9   +101.9
+
+A lead longer by x ps moves the outputs' setup and the inputs' hold by +x
+and the inputs' setup and the outputs' hold by −x (about 0.6x at FF, where
+the pins' pad branches scale faster than the registers' tree). The inputs
+have 500 ps of setup to spare; the outputs' setup binds. 95 ps more puts
+every output's setup 22 ps or more clear and leaves the hold misses, on
+paths with setup to spare, to the repair: the lead is now 210 ps, and the
+top repairs hold with 15 ps of margin, since flat timing reads hold at the
+partitions' inputs about 30 ps worse than the views (the derate and clock
+pin slew that the views do not carry).
+
+The same database showed why sign-off found 3,499 pins over the slew limit
+at SS: the scan_en tree, which the clock-tree stage buffers first, had
+buffers that each drove 9 to 19 registers over 600 to 980 um (up to
+3.16 ns at a register's SE pin), because legalization had moved them from
+over the partitions into the channels and nothing repaired their nets
+again (``repair_design`` leaves a net under case analysis alone); the rest
+were the placement's repair buffers and the hold buffers, moved so too. On
+T22's clock-tree database, on placement estimates, 2,267 pins were over.
+
+T23 (flow of ``eedc7e1``, from T22's placement, 8 threads) repaired slew and
+capacitance on every net in two rounds after the tree and two after the
+hold buffers, each round legalized. It ended the tree stage at setup
+−1.1 ps and hold +11.5 ps with 609 pins over, but with 6,682 more buffers
+(buffer area 4,763 um² against 2,692) and 2,691 hold buffers against 679;
+legalization had added 6% of wirelength a round. Global route then ended
+with 102,608 of overflow (M6 70,496, M4 15,398, M2 13,916; wirelength
+1,632,291 um against 1,292,023), mostly in channel c12's east half, and
+hold before repair read −185.5 ps (T22: −35.3 ps). T23 was stopped there.
+A third round in a trial on T22's database had also left more pins over
+than the second (363 against 310): each round's buffers, legalized, broke
+as many nets as it mended.
+
+T24 (flow of ``8319435``) repairs only the scan_en tree's nets, traced from
+the port through its buffers, every other net held untouched, in two
+rounds after the tree (182 and 106 buffers in the trial, the tree's worst
+slew from 4.79 ns to under 0.32 ns but for 27 pins). Its tree stage took
+20 minutes: the pins landed within 10 ps of their targets (partition 0 at
+576.6 ps against 567.2, partition 1 at 524.7 against 532.1), setup
++1.9 ps, hold +8.9 ps after 2,727 hold buffers, and 1,734 pins over the
+slew limit on placement estimates. Global route had no overflow
+(wirelength 1,311,564 um); hold before its repair read −28.2 ps on 1,232
+endpoints.
+
+T24's six detailed-route passes took 80 minutes on 8 threads and left
+22,771, 6,893, 6,375, 1,256, 648 and 418 violations (T22's four: 654).
+The threshold-swap stage, on its own extraction of the routed database,
+read setup −124.6 ps and hold −189.1 ps at SS and −161.4 ps at FF before
+its swaps, and −31.0 ps, −107.0 ps and −133.6 ps after 1,611 swaps (31 of
+them the partitions' clock branch buffers, 583 data stages slowed for
+hold); 1,505 endpoints stayed under its 5 ps target with no stage left to
+swap. The lead of 210 ps has therefore not closed hold on the routed
+wires: T24's final database, GDS and netlist exist, but sign-off and
+flat timing have not been run on it yet, and the path-by-path cause of
+the routed hold misses is not yet traced.

@@ -171,7 +171,18 @@ Open items, each in `signoff/pending` where sign-off judges it:
 - The scan chains of partition 0 end at the top's `scan_out` port, so in
   functional mode the two 600 ps budgets leave the top's wire no time. The
   flat timing script judges those paths by flat slack alone.
-- `make signoff` has not run end to end; its time is not yet known. On
+- Run T24 (flow of `8319435`: partition lead 210 ps on the wired views,
+  slew rounds on the scan_en tree, hold margin 15 ps, six route passes)
+  routed to 418 violations and reads, in the flow's own threshold-swap
+  stage, setup −31.0 ps and hold −107.0 ps at SS and −133.6 ps at FF; it
+  has not been signed off, and the figures in the table are still T22's
+  (`runs/top_clock_tree.rst`).
+- `make signoff` from a clean checkout of `eedc7e1` (6 threads) built the
+  partition from synthesis to its three timing views in 4 hours 49
+  minutes (synthesis to global route 23 minutes, detailed route 100, the
+  ECO stage 2 hours 41 minutes, threshold swap, final stage and views 5)
+  and was then in the top's stages when the session's runs ended; its
+  full time is not yet known. On
   the present machine: the partition from synthesis to its three timing
   views 3 hours 57 minutes on 8 threads (P20: synthesis, floorplan and
   placement 5 minutes, tree 3, global route 12, three detailed-route
