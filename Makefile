@@ -92,7 +92,7 @@ $(BUILD)/%/stamps/grt: $(BUILD)/%/4_cts.odb FORCE
 $(BUILD)/%/stamps/route: $(BUILD)/%/5_1_grt.odb FORCE
 	@$(call stamp,$(SETTINGS_$*) $(PLATFORM) flow/detail_route.tcl)
 $(BUILD)/%/stamps/eco: $(BUILD)/%/5_2_route.odb FORCE
-	@$(call stamp,$(SETTINGS_$*) $(PLATFORM) flow/eco.tcl flow/taps.tcl flow/route_setup.tcl constraints/$*_func.sdc)
+	@$(call stamp,$(SETTINGS_$*) $(PLATFORM) flow/eco.tcl flow/eco_route.tcl flow/wire_ceiling.tcl flow/taps.tcl flow/route_setup.tcl constraints/$*_func.sdc)
 $(BUILD)/%/stamps/vt: $(BUILD)/%/5_3_eco.odb FORCE
 	@$(call stamp,$(SETTINGS_$*) $(PLATFORM) flow/vt_eco.tcl constraints/$*_func.sdc)
 $(BUILD)/%/stamps/final: $(BUILD)/%/5_4_vt.odb FORCE
@@ -104,7 +104,10 @@ $(BUILD)/%/5_1_grt.odb: $(BUILD)/%/stamps/grt
 $(BUILD)/%/5_2_route.odb: $(BUILD)/%/stamps/route
 	$(call run_openroad,5_2_route,flow/detail_route.tcl)
 $(BUILD)/%/5_3_eco.odb: $(BUILD)/%/stamps/eco
+	rm -f $(BUILD)/$*/5_3_eco_unrouted.odb
 	$(call run_openroad,5_3_eco,flow/eco.tcl)
+	if [ -f $(BUILD)/$*/5_3_eco_unrouted.odb ]; then \
+	  $(call run_openroad,5_3_eco_route,flow/eco_route.tcl); fi
 $(BUILD)/%/5_4_vt.odb: $(BUILD)/%/stamps/vt
 	$(call run_openroad,5_4_vt,flow/vt_eco.tcl)
 $(BUILD)/%/6_final.odb: $(BUILD)/%/stamps/final
