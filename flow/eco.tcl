@@ -16,11 +16,14 @@
 #             stage and then in detail: at the top, an incremental global
 #             route started after 710 hold buffers ran 45 minutes on one
 #             thread and stopped with GRT-0232 (T20), where a full one takes
-#             two.
-#   changed   only the changed nets, globally from the saved routes with the
-#             incremental router started before any edit, and in detail
-#             around the wires that every other net keeps.
-# With full or changed, the repaired database is saved without routing
+#             two. Routing only the changed nets around the wires of the
+#             rest failed at the top too (T24i): the incremental global
+#             route, started before the edits and given the level's
+#             congestion arguments, took 45 minutes on one thread, and the
+#             detailed router, started from the kept wires in a session of
+#             its own, found 505,718 violations a tenth of the way into its
+#             first pass, as in E15, and was stopped.
+# With full, the repaired database is saved without routing
 # (5_3_eco_unrouted) and flow/eco_route.tcl routes it in a session of its
 # own.
 
@@ -156,19 +159,6 @@ proc full_global_route {report} {
 # computeAverageCutResistance), so they are estimated after the repair,
 # with the other changed nets.
 set full_reroute [expr {[info exists eco_reroute] && $eco_reroute eq "full"}]
-set changed_reroute [expr {[info exists eco_reroute] && $eco_reroute eq "changed"}]
-if {$changed_reroute} {
-  # Only the changed nets are routed again (eco_reroute changed): the global
-  # router starts from the routes saved with the routed database, set up as
-  # in the global-route stage, before any edit, and every other net keeps
-  # its wires, the clock tree's among them, so that the repair is judged on
-  # the wires that stay.
-  set grt_args [route_setup]
-  if {![grt::have_routes]} {
-    error "the routed database holds no global routes"
-  }
-  global_route -start_incremental
-}
 proc correct_pads {inst target} {
   global tap_pad_tolerance_ps tap_pad_delay_ps pad_master
   set arrival [macro_clock_arrival $inst]
@@ -265,8 +255,6 @@ if {$full_reroute} {
   # getPinGridPositions). The router leaves a net with wires as it is, so
   # the wires go first; the extracted parasitics stay with the timer.
   full_global_route $reports/5_3_eco_congestion_before.rpt
-} elseif {$changed_reroute} {
-  # The incremental global route began before the tap correction
 } else {
   if {![grt::have_routes]} {
     error "the routed database holds no global routes"
@@ -355,23 +343,6 @@ close $summary
 # Global routes of the changed nets, or of every net
 if {$full_reroute} {
   full_global_route $reports/5_3_eco_congestion.rpt
-} elseif {$changed_reroute} {
-  set destroyed 0
-  foreach name $changed {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr destroyed
-    }
-  }
-  puts "Wires destroyed on $destroyed changed nets"
-  # The level's congestion arguments hold here too: without them the
-  # incremental route of T24i's 25,534 changed nets ran over 90 minutes on
-  # one thread in the router's default overflow passes and had not ended.
-  global_route -end_incremental -congestion_report_file $reports/5_3_eco_congestion.rpt {*}$grt_args
-  route_restore
 } else {
   global_route -end_incremental -congestion_report_file $reports/5_3_eco_congestion.rpt
 }
@@ -382,7 +353,7 @@ if {$full_reroute} {
 # of signal wire on M8, which the final stage's supply mesh then shorted
 # (1,983 of sign-off's 2,348 routing markers), and detailed_route no longer
 # takes a top layer of its own (DRT-0509).
-if {$full_reroute || $changed_reroute || [info exists ::env(ECO_NO_ROUTE)]} {
+if {$full_reroute || [info exists ::env(ECO_NO_ROUTE)]} {
   save_stage 5_3_eco_unrouted
   exit
 }
