@@ -600,6 +600,35 @@ views and is an estimate.
      - 3, and 13 after the repair's last full global route
      - 22,604, 6,525, 6,388, 1,039, 447, 287 router violations (117 minutes on 6 threads beside T24e)
      - as T22 (23,163 buffers after the tree against T24's 23,256)
+   * - T25e
+     - ``ac7bf81``
+     - top
+     - T25's routed database through the ECO stage (taps measured on the
+       routed wires, slew, setup and hold repaired, every net routed again,
+       the detailed route in a session of its own), threshold-swap and
+       final stages, GDS, sign-off of the layout, timing and logic groups
+     - +3.2 on the ECO's estimates, −151.4 routed, −37.1 after the swaps,
+       met signed off (+2.6, SS); flat −38.5
+     - −479.3 after the swaps
+     - +15.0 on the ECO's estimates, −60.9 (FF) after the swaps, −35.3
+       (SS), −47.1 (TT), −55.0 (FF) signed off; flat −35.3, −55.0
+     - as T25 before the ECO's repair
+     - 24,376, 7,706, 7,025, 953, 463, 312 router violations (88 minutes
+       on 8 threads); 306 sign-off markers, none on M8; static drop 1.45%
+       and 1.53% (passes)
+     - 804,112 placed cells with fill (8,580 cells added by the ECO)
+   * - T24i
+     - ``ac7bf81``
+     - top
+     - T24's routed database through an ECO that keeps the unchanged
+       nets' wires (incremental global route, detailed route from the
+       kept wires; stopped in the first detailed pass)
+     - +3.2 on the ECO's estimates
+     - 0 on the ECO's estimates
+     - +15.0 on the ECO's estimates
+     - incremental route ended with congestion (45 minutes, one thread)
+     - 505,718 a tenth of the way into the first pass
+     - 14,330 cells added by the ECO
 
 The flow scripts of these runs are those of ``c3d8a0d``, apart from comment
 wording and the top's grid and macro scripts, which changed after T1. P3 was
@@ -670,3 +699,10 @@ threshold-swap and final stages of that commit, 8 threads a stage; T25 ran
 the clock-tree, global-route and detailed-route stages of ``0194e6b`` on
 T22's placement, 6 threads a stage, and was stopped before its ECO stage
 (``top_eco.rst``). The picture ``damselfly_qeq_routed.png`` is now T24e's.
+T25e ran the ECO stage of ``f6ab861`` in its full mode (the detailed
+route in a session of its own) on T25's routed database, then the
+threshold-swap and final stages of that commit, 8 threads a stage; T24i
+ran that commit's ECO stage in the mode that keeps the unchanged nets'
+wires on T24's routed database, 6 threads, and was stopped in its
+detailed route (``top_eco.rst``). The picture ``damselfly_qeq_routed.png``
+is now T25e's.

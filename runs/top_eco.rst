@@ -1,5 +1,5 @@
-Top: sign-off of T24, its partition branch, and the ECO on the routed top
-=========================================================================
+Top: sign-off of T24, its partition branch, and the ECO on the routed top (T24e, T25e)
+=====================================================================================
 
 Every figure here rests on the SRAMs' typical-only timing views and is an
 estimate.
@@ -196,3 +196,101 @@ global routes, drew nothing there. ``detailed_route -top_routing_layer``
 is refused as deprecated (DRT-0509). The candidate fix, untested, is to
 save the ECO's global routes and route them in a fresh session as the
 detailed-route stage does.
+
+The ECO's detailed route in a session of its own (flow ``f6ab861``)
+-------------------------------------------------------------------
+
+With ``eco_reroute full`` the ECO stage now saves the repaired database,
+routed globally and without wires, as 5_3_eco_unrouted, and
+``flow/eco_route.tcl`` routes it in a fresh session with the layers set
+before the router first reads the design, as ``flow/detail_route.tcl``
+does with 5_1_grt. After the route it counts signal wire paths and vias
+above the highest routing layer (``flow/wire_ceiling.tcl``) and stops on
+any. On T24e's ECO database the count is 4,776 above M7; on T25e's, none.
+
+T25e: T25 through the ECO stage
+-------------------------------
+
+T25e ran the ECO stage of ``f6ab861`` (full mode) on T25's routed
+database, 8 threads, then the threshold-swap and final stages. On the
+extraction before repair: 2,818 pins over the slew limit (T24: 2,948),
+setup -77.0 ps (TNS -5,894.5 ps; T24: -124.6 ps), hold -67.7 ps at FF
+(T24: -161.4 ps): the branch rule kept the partitions' clock pins nearer
+their targets. The taps (mean register arrival 650.2 ps at SS):
+
+.. code-block:: text
+
+   pin               at (SS)   target   pads   then (estimate)
+   u_history SRAM     542.8     610.2    +2       603.2
+   ingress bank 0     536.8     610.2    +2       598.5
+   ingress bank 1     588.0     610.2    +1       618.8
+   partition 0        444.6     474.7    +1       477.4
+   partition 1        486.3     428.5    -1       436.8
+   partition 2        515.3     438.4    -2       440.6
+   partition 3        504.1     458.7    -1       454.6
+
+(T24e took 7 pads off partition 0's branch; T25e moved no branch by more
+than 2.) The repair added 8,580 cells, resized 11, removed 10 and changed
+14,900 nets; on its estimates afterwards 481 pins over the slew limit,
+setup +3.2 ps, hold +15.0 ps. The detailed route in its own session took
+88 minutes on 8 threads (peak 20.2 GB): 24,376, 7,706, 7,025, 953, 463
+and 312 violations, with no signal wire above M7. The threshold-swap
+stage read setup -151.4 ps and hold -60.9 ps at FF and -43.0 ps at SS on
+its extraction, and -37.1 ps, -60.9 ps and -43.0 ps after 2,034 swaps
+(666 endpoints left under its target with no stage to swap).
+
+Sign-off on T25e (``--only layout,timing,logic -j 4``, own ``--out``, 54
+minutes beside another run):
+
+.. code-block:: text
+
+   setup            met at every corner (+2.6 ps at SS)
+   hold             -35.3 ps SS (63 endpoints), -47.1 ps TT (231), -55.0 ps FF (577)
+                    worst: scan inputs of the broadcast FIFO (u_broadcast.g_fifo[1]) from u_history
+   slew             2,275 pins over at SS (worst 0.595 ns), 1,355 at TT, 1,166 at FF
+   port skew        104.1 ps SS, 95.0 ps TT, 89.8 ps FF (278, 179, 116 of 1,005 registers over);
+                    the latest u_ingress_fifo.bank_enable[1] (north cap, x 37 um, y 898 um)
+   static IR drop   1.45% VDD at wire6525 (83.5, 651.5 um), 1.53% VSS at gain3540 (57.7, 859.7 um): passes
+   routing          306 markers, none on M8: 268 on M3 (most shorts against VDD), 23 on M2,
+                    12 on M4, 3 others; 181 in the north cap, 111 in the south cap
+   placement        no verdict (the tool row; scripts/legal_placement.py: 804,112 cells pass)
+   equiv, rtl       the 8 rewired scan inputs of partition 3 (the tool rows)
+   size             48,740 logic cells against 45,000
+
+The static drop passes for the first time at the top: the strong clock
+buffers kept apart (T25's padding) took it from 2.40% and 2.56% (T24e) to
+1.45% and 1.53%. Setup passes; hold is 6 to 9 ps better than T24e's at
+each corner, with under half the failing endpoints. Port skew is worse:
+the ingress FIFO's registers in the north cap's west corner, on leaf
+clknet_leaf_106_clk, are the latest.
+
+Flat timing on T25e's and P20v's sign-off parasitics (236 s): setup
+-38.5 ps at SS, hold -35.3 ps at SS and -55.0 ps at FF. Every crossing
+path's flat slack is -4.4 ps or better. Against the budgets, setup is over
+on the north outputs of partitions 0, 1 and 2 (90, 129 and 86 paths) and
+partition 3's north inputs (1 path); hold is over on partition 0's north
+and south inputs at SS, and at FF on those two and five more edges.
+
+The project's scripts on T25e's final netlist and database: scan shift
+through all 8 chains (6,308 to 6,313 cells each, no SRAM enabled in 6,513
+cycles), the four-state reset run with P20v (28 passed, 0 failed), channel
+width 11.88 um in c23, c12 and c01, SLVT share 4.5% (3,687 of 82,136
+cells), and the legality check (804,112 cells, none off a row or a site,
+no overlap): all pass.
+
+T24i: routing only the changed nets
+-----------------------------------
+
+T24i tried, on T24's routed database, an ECO that keeps every unchanged
+net's wires (the mode ``eco_reroute changed`` of ``f6ab861``, taken out
+by the next commit): the incremental global route started before any
+edit, the wires of the 9,098 changed nets that had wires were destroyed,
+and the route ended incrementally. Its repair added 14,330 cells and
+changed 25,534 nets (on its estimates: 225 pins over the slew limit,
+setup +3.2 ps, hold +15.0 ps). Without the level's congestion arguments
+the incremental route had not ended after 90 minutes on one thread; with
+them (``-allow_congestion``, 8 overflow passes) it ended in 45 minutes,
+with congestion. The detailed router, started in a session of its own
+from the kept wires and the new guides, found 505,718 violations a tenth
+of the way into its first pass, as E15 had on the partition, and the run
+was stopped. Routing every net again stays the ECO's method at the top.

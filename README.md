@@ -41,31 +41,31 @@ setup +10.0 ps at SS and hold +1.5 ps at FF at sign-off
 (`runs/partition_eco.rst`). The scan-shift, four-state and target
 scripts pass on its final netlist.
 
-The top is run T24e, which is not signed off (`runs/top_eco.rst`). T24
+The top is run T25e, which is not signed off (`runs/top_eco.rst`). T24
 (flow of `8319435`) rebuilt the top's tree on T22's placement with a
-partition lead of 210 ps, set on the partition's views with their wires,
-and repaired the scan_en tree's slew after the tree. Signed off, it met
-setup but missed hold by up to 126.5 ps at FF at partition 0's inputs: that
-partition's clock branch runs about 370 um on M7 over partitions 1 and 0,
-beside the wires that cross them, and routed it took 350 ps at SS against
-219 ps estimated (46.6 of its first net's 54.5 fF is coupling), so its pin
-led its registers by 25 ps instead of 210. T24e (flow of `0194e6b`) puts
-T24's routed database through the ECO stage, which now runs at the top: it
+partition lead of 210 ps, set on the partition's views with their wires.
+Signed off, it met setup but missed hold by up to 126.5 ps at FF at
+partition 0's inputs: that partition's clock branch runs about 370 um on
+M7 over partitions 1 and 0, beside the wires that cross them, and routed
+it took 350 ps at SS against 219 ps estimated, so its pin led its
+registers by 25 ps instead of 210. The ECO stage now runs at the top: it
 measures each macro's clock pin on the extracted wires and takes pads away
-or adds them (7 off partition 0's branch), repairs slew, setup and hold on
-those wires, and routes every net again, globally with the global-route
-stage's set-up and then in six detailed passes. Sign-off on T24e reads
-setup −35.3 ps at SS and hold −41.3 ps at SS and −63.9 ps at FF (T24:
-met, −102.3 ps, −126.5 ps), 2,234 pins over the slew limit at SS (T24:
-3,091), port skew 75.7 ps, 365 router violations, and 2,348 sign-off
-markers, 1,983 of them signal wires that the ECO's router drew on M8,
-where the supply mesh lies (`signoff/pending`). T25 (same flow,
-from the tree on T22's placement) tries the next two fixes: every strong
-clock buffer keeps a cell's width free on each side, against the rows of
-three to five side by side where the static drop peaks, and the tree's
-rule (double spacing) covers the partitions' branches and stays through
-routing; it routed to 287 violations and was stopped before its ECO
-stage, so neither fix has been signed off.
+or adds them, repairs slew, setup and hold on those wires, and routes
+every net again, globally with the global-route stage's set-up and then in
+detail in a session of its own (`f6ab861`; run in the session of its
+global route, T24e's router had drawn 2,332 um of signal wire on M8, under
+the supply mesh). T25 (flow of `0194e6b`, from the tree on T22's
+placement) keeps every strong clock buffer a cell's width from the next,
+against the rows of them side by side where the static drop peaked, and
+holds the partitions' branch nets to the tree's rule (double spacing)
+through routing. T25e, T25 through the ECO stage, signs off on setup
+(+2.6 ps at SS) and on static drop (1.45% on VDD and 1.53% on VSS against
+2.0%; T24e: 2.40% and 2.56%), and reads hold −35.3 ps at SS and −55.0 ps
+at FF (T24e: −41.3 ps and −63.9 ps), 2,275 pins over the slew limit at
+SS, port skew 104.1 ps and 306 routing markers, none on M8
+(`signoff/pending`). Keeping the unchanged nets' wires in the ECO (T24i)
+failed: the router, started from them, again found violations all over
+the block.
 The earlier attempts on the top's routing, each on a traced cause, had
 missed: the macros' clocks on branches of their own (T16, 526,949 of
 overflow), a shorter partition lead (T17, 442,869), the partial sums added
@@ -81,7 +81,7 @@ The routed partition (run P20e), M1 to M6 without vias.
 
 ![routed top](runs/damselfly_qeq_routed.png)
 
-The routed top (run T24e, after the ECO stage's six detailed-route
+The routed top (run T25e, after the ECO stage's six detailed-route
 passes), M1 to M6 without vias; the partitions show as their abstracts.
 
 | target | limit | measured | source |
@@ -98,8 +98,8 @@ passes), M1 to M6 without vias; the partitions show as their abstracts.
 | top global route | no overflow | T24: 0 before repair, 18 after the repair's last full global route (setup +0.2 ps, hold −20.8 ps on its routes); T25, with the tree's rule kept on its root and the partitions' branches: 3 and 13; T22: 0 and 21; 0 since T20, with the partitions' M6 obstruction released while the router runs (138,955 without); missed by four attempts before: 526,949 (T16), 442,869 (T17), 546,278 (T18c), 128,124 (T19c) | runs T24 (flow `8319435`), T25 (flow `0194e6b`), T22 (flow `979b595`), T20 (flow `fd1038f`), `runs/top_route.rst` |
 | SRAM clock lead over the registers' mean arrival | about 40 ps | 28.1 to 57.9 ps in the partition (P20, as P19); 28.2 to 49.3 ps at the top, partition pins 78.3 to 123.1 ps ahead of their registers against a 115 ps lead (T20) | `4_cts_sram_clocks.txt`, runs P20 and T20 |
 | partition utilization | 54% at the floorplan | 53.0% at the floorplan, 60.5% in the final layout | `scripts/targets.py`, run P20e |
-| channel width | at most 12 um | 11.88 um (c23, c12, c01) | `scripts/targets.py`, run T24e |
-| SLVT share | at most 32% of cells | 1.8% partition (1,169 of 65,280, P20v), 5.3% top (4,420 of 84,144, T24e) | `scripts/targets.py`, runs P20v and T24e |
+| channel width | at most 12 um | 11.88 um (c23, c12, c01) | `scripts/targets.py`, run T25e |
+| SLVT share | at most 32% of cells | 1.8% partition (1,169 of 65,280, P20v), 4.5% top (3,687 of 82,136, T25e) | `scripts/targets.py`, runs P20v and T25e |
 | partition size, synthesized | 75,000 (1.5 × 50,000) | 49,754 cells | `make partition-synth`, RTL `ea477b5` |
 | top size, synthesized, buffers aside | 45,000 (1.5 × 30,000) | 48,740 (open; 50,728 at `5f9a167`) | signoff size check on T18's synthesis, RTL `ac7bf81` |
 | coverage, lines and branches | 90% | 98.9% and 98.3% | signoff coverage in CI, RTL `ac7bf81` |
@@ -110,48 +110,39 @@ passes), M1 to M6 without vias; the partitions show as their abstracts.
 | partition power and IR drop | as specified, 1.0% drop | 57.5 mW; 0.65% VDD, 0.58% VSS (estimate, SRAM powers as specified) | `signoff run`, runs P20e and P20v |
 | scan shift through every chain, partition | all chains, no SRAM enabled | 8 of 8 chains, 1,249 to 1,250 cells each; no SRAM enabled in 1,450 shift cycles | `scripts/scan_shift.py`, run P20v |
 | four-state reset, partition | no control output unknown | 4 passed, 0 failed | `scripts/four_state_reset.py --netlist`, run P20v |
-| flat timing, both levels | 0, and each crossing path within its budget | T24e: setup −77.2 ps (partition 0's north outputs), hold −41.3 ps at SS and −63.9 ps at FF; setup over budget on 3 of 16 edges, hold on 6 at SS and 9 at FF (open); T24: −68.5 ps, −122.1 ps, −136.7 ps; T22: −120.0 ps, −191.2 ps, −154.3 ps | `scripts/flat_timing.py` on T24e's and P20v's sign-off parasitics, `runs/top_eco.rst` |
-| top detailed route | 0 violations | T24e: 365 after the ECO stage's six passes (25,510, 8,515, 8,310, 1,209, 566, 365; the stage 2 hours on 8 threads); T25: 287 after six (117 minutes on 6 threads beside T24e); T24: 418; T22: 654 after four (open) | runs T24e and T25 (flow `0194e6b`), T24 (flow `8319435`), T22 (flow `979b595`), `runs/top_eco.rst` |
-| top sign-off, both modes | SIGNOFF PASS | no verdict: the layout, timing and logic groups only (T24e); open on slack (hold, and setup by 35.3 ps), routing (2,348 markers, 1,983 of them on M8), electrical (slew), clocks (port skew 75.7 ps), ir, size; equiv, rtl and placement are 'tool:' rows; drc and lvs not run (memory and time) (open) | `signoff run --only layout,timing,logic` on run T24e, 44 minutes on 4 cores beside a detailed route, `runs/top_eco.rst` |
-| top signed-off timing | 0 | T24e: setup −35.3 ps at SS (24 endpoints), hold −41.3 ps at SS (143), −52.3 ps at TT (481), −63.9 ps at FF (839) (open); T24: setup met, hold −102.3 ps, −115.0 ps, −126.5 ps; T22: setup −77.5 ps, hold −170.3 ps and −144.6 ps | `signoff run --only layout,timing,logic`, runs T24e, T24 and T22, `runs/top_eco.rst` |
-| top static IR drop | 2.0% per rail (the top's share of 3%) | T24e: 2.40% VDD at wire6480 and 2.56% VSS at wire6479, both in the south cap beside the tree's long-wire buffers (open); T24: 2.47% and 2.39%; T22: 2.36% and 2.11% (estimate: SRAM powers as specified) | `signoff run` on runs T24e, T24 and T22, `runs/top_eco.rst` |
-| scan shift through every chain, top | all chains, no SRAM enabled | 8 of 8 chains, 6,308 to 6,313 cells each; none of the 35 SRAMs enabled in 6,513 shift cycles | `scripts/scan_shift.py`, run T24e |
-| four-state reset, top | no control output unknown | 28 passed, 0 failed on T24e's and P20v's final netlists, as on T22's, and on T20's final, clock-tree and placed netlists, with 10 ps clock-to-output on the register models; with zero-delay registers T20 failed 12 (a simulation race behind the clock tree) | `scripts/four_state_reset.py --netlist` of `f9066d7`, runs T24e, T22 and T20 |
+| flat timing, both levels | 0, and each crossing path within its budget | T25e: setup −38.5 ps, hold −35.3 ps at SS and −55.0 ps at FF; every crossing path's flat slack −4.4 ps or better; setup over budget on 4 of 16 edges (the north outputs of partitions 0 to 2, the north inputs of partition 3 on one path), hold on 2 at SS and 7 at FF (open); T24e: −77.2 ps, −41.3 ps, −63.9 ps; T24: −68.5 ps, −122.1 ps, −136.7 ps | `scripts/flat_timing.py` on T25e's and P20v's sign-off parasitics, `runs/top_eco.rst` |
+| top detailed route | 0 violations | T25e: 312 after the ECO stage's six passes (24,376, 7,706, 7,025, 953, 463, 312; 88 minutes on 8 threads); T25 before its ECO: 287; T24e: 365; T24: 418; T22: 654 after four (open) | runs T25e (flow `f6ab861`), T25 and T24e (flow `0194e6b`), T24 (flow `8319435`), T22 (flow `979b595`), `runs/top_eco.rst` |
+| top sign-off, both modes | SIGNOFF PASS | no verdict: the layout, timing and logic groups only (T25e); open on slack (hold), routing (306 markers), electrical (slew), clocks (port skew 104.1 ps), size; equiv, rtl and placement are 'tool:' rows; drc and lvs not run (memory and time) (open) | `signoff run --only layout,timing,logic` on run T25e, 54 minutes on 4 cores beside another run, `runs/top_eco.rst` |
+| top signed-off timing | 0 | T25e: setup met (+2.6 ps at SS), hold −35.3 ps at SS (63 endpoints), −47.1 ps at TT (231), −55.0 ps at FF (577) (open); T24e: setup −35.3 ps, hold −41.3 ps, −52.3 ps, −63.9 ps; T24: setup met, hold −102.3 ps, −115.0 ps, −126.5 ps | `signoff run --only layout,timing,logic`, runs T25e, T24e and T24, `runs/top_eco.rst` |
+| top static IR drop | 2.0% per rail (the top's share of 3%) | T25e: 1.45% VDD at wire6525, 1.53% VSS at gain3540 (passes); T24e: 2.40% and 2.56%, beside rows of the tree's long-wire buffers side by side in the south cap; T24: 2.47% and 2.39% (estimate: SRAM powers as specified) | `signoff run` on runs T25e, T24e and T24, `runs/top_eco.rst` |
+| scan shift through every chain, top | all chains, no SRAM enabled | 8 of 8 chains, 6,308 to 6,313 cells each; none of the 35 SRAMs enabled in 6,513 shift cycles | `scripts/scan_shift.py`, run T25e (as on T24e) |
+| four-state reset, top | no control output unknown | 28 passed, 0 failed on T25e's and P20v's final netlists, as on T24e's and T22's, and on T20's final, clock-tree and placed netlists, with 10 ps clock-to-output on the register models; with zero-delay registers T20 failed 12 (a simulation race behind the clock tree) | `scripts/four_state_reset.py --netlist` of `f9066d7`, runs T25e, T24e, T22 and T20 |
 
 Open items, each in `signoff/pending` where sign-off judges it:
 
-- The top's timing (`runs/top_eco.rst`): on T24e, setup −35.3 ps at SS
-  (24 endpoints, partition 0's `pt_valid` into the reduction stage) and
-  hold −41.3 ps at SS, −63.9 ps at FF (839 endpoints; the worst are scan
-  inputs in channel c12, the link queue and the reduction stage); flat timing reads setup −77.2 ps
-  on partition 0's north outputs. The ECO's own estimates after its repair
-  read setup −4.9 ps and hold +15.0 ps, and the routes drawn again from no
-  wires moved setup to −195.0 ps before the threshold-swap stage: the
-  repair is judged on estimates of the nets it changed and on the old
-  extraction of the rest, while every net is routed anew. The next step is
-  a second ECO round on T24e's extraction, or routing only the changed nets
-  once the router can start from the routed wires.
-- The top's routing: 365 router violations after T24e's six passes
-  (T25: 287, T24: 418); most sit in the north cap around x = 80 to 140 um,
-  y = 880 to 900 um, under the `reduce_in` and `reduce_out` pins at the
-  middle of the north edge and the reduction stage's registers, as M3
-  shorts against the VDD pads of the M2-to-M7 via stacks. Sign-off finds
-  2,348 markers: 1,983 of them on M8 (1,337 shorts, 646 spacing), where the ECO's detailed route drew 2,332 um of signal wire and the final stage then laid the supply mesh, and 365 on M1 to M4, as the router's own count. The ECO stage sets the routing layers back to M2 to
-  M7 after its global route, whose ceiling is M8, yet its detailed route in
-  the same session still used M8 (the flag that would name the layers to
-  the router is refused as deprecated); T24's detailed route, in a session
-  of its own, drew nothing there. Routing the ECO's guides in a fresh
-  session, as the detailed-route stage does, is the next step; it is
-  untested.
-- The top's static drop: 2.40% on VDD and 2.56% on VSS on T24e against
-  2.0%, beside the tree's long-wire buffers in the south cap (T24: 2.47%
-  and 2.39%). T25's padding of the strong clock
-  buffers, which targets it, routed but has not been through its ECO
-  stage or sign-off. Slew: 2,234 pins over at SS on T24e (T24: 3,091): the
-  ECO repairs slew on its extraction and the new routes break it again.
-  Port skew: 75.7 ps against 55.6 ps (291 of 1,005 port registers over):
-  the late ones sit at the die's two ends, in the north cap and in the
-  south cap's link inputs, farthest from the root in channel c12.
+- The top's hold (`runs/top_eco.rst`): on T25e, −35.3 ps at SS (63
+  endpoints), −47.1 ps at TT and −55.0 ps at FF (577; the worst are scan
+  inputs of the broadcast FIFO); setup is met. Flat timing reads setup
+  −38.5 ps, with the north outputs of partitions 0 to 2 over their budget.
+  The ECO's own estimates after its repair read setup +3.2 ps and hold
+  +15.0 ps, and the routes drawn again from no wires moved them to
+  −151.4 ps and −60.9 ps before the threshold-swap stage: the repair is
+  judged on estimates of the nets it changed and on the old extraction of
+  the rest, while every net is routed anew. Keeping the unchanged nets'
+  wires (T24i) failed in the detailed router, so the next step is a
+  second ECO round on T25e's own extraction, with the hold margin set
+  from the first round's loss.
+- The top's routing: 312 router violations after T25e's six passes, and
+  306 sign-off markers, none on M8 now that the ECO routes in a session of
+  its own (T24e: 2,348, 1,983 of them on M8). 181 sit in the north cap
+  under the `reduce_in` and `reduce_out` pins at the middle of the north
+  edge and the reduction stage's registers, and 111 in the south cap,
+  most as M3 shorts against the VDD pads of the M2-to-M7 via stacks.
+- Slew: 2,275 pins over at SS on T25e (T24e: 2,234): the ECO repairs slew
+  on its extraction and the new routes break it again. Port skew: 104.1
+  ps against 55.6 ps on T25e (278 of 1,005 port registers over; T24e:
+  75.7 ps): the late ones sit at the die's two ends, the latest in the
+  north cap's ingress FIFO, farthest from the root in channel c12.
 - The top's sign-off ran the layout, timing and logic groups only: drc
   alone is about 20 core-hours at the top (356 windows of 3 to 4 minutes
   and up to 9 GB each), and LVS on T16, with the partitions drawn in, grew
