@@ -294,3 +294,76 @@ with congestion. The detailed router, started in a session of its own
 from the kept wires and the new guides, found 505,718 violations a tenth
 of the way into its first pass, as E15 had on the partition, and the run
 was stopped. Routing every net again stays the ECO's method at the top.
+
+LVS at the top on T25e
+----------------------
+
+``signoff run --only lvs -j 4`` on T25e's GDS (own ``--out``, 526 s, under
+3 GB): the partitions are traced to their pins and not inside, since
+P20v's run passed drc and lvs on the same GDS file; on T16 the top was
+traced with the four partitions drawn in and grew past 43.5 GB before it
+was stopped.
+
+.. code-block:: text
+
+   gds/wires, gds/cells   pass (0 missing, 0 differing)
+   wells, devices, ports  pass (0 of 927 ports without their label)
+   opens                  pass (0 of 83,179 nets)
+   shorts                 4: VDD to VSS to _00085_ to _00405_, net14419 to reduce_in_data[136],
+                          _21678_ to _50230_, net17793 to net19347
+
+Each short lies at one of sign-off's routing markers in the north cap
+(x 110 to 121 um, y 889 to 897 um): _00405_ and _00085_ are shorted on M3
+to the VDD and VSS pads of the M2-to-M7 via stacks, which joins the two
+rails through them.
+
+DRC at the top on T25e
+----------------------
+
+``signoff run --only drc -j 7`` on T25e's GDS (own ``--out``, 36 minutes):
+the deck ran on 364 of the die's 1,820 windows, with the partitions' insides
+not checked again. 3 of 7 items pass.
+
+.. code-block:: text
+
+   M4.S.2        4 markers, at the north cap's routing shorts (x 110 um, y 895 um)
+   V7.S.1-2-3    1,274 markers  (V7 spacing, 45 nm)
+   V8.S.1-2        296 markers  (V8 spacing, 57 nm)
+   V8.W.1          280 markers  (V8 width)
+   not judged    425,117 markers in 20 rules that stock blocks break too
+
+Every V7 and V8 marker lies in channel c23 (y about 275 um) or c12 (y
+about 465 um), none in c01 or over the partitions: the vias that join
+M7, M8 and M9 there, between the core grid and the partitions' macro
+grids, stand closer than the rules allow. The M4 markers are the router's
+north-cap shorts.
+
+T26: the tree's whole trunk under its rule, to global route
+-----------------------------------------------------------
+
+On T25e's routed wires the nets of the tree between the root and the
+leaves, apart from the root and the partitions' branches, carried no rule:
+the 79 of them over 20 fF had 55.6% of their capacitance as coupling
+(clknet_7_41_0_clk: 44.0 of 52.3 fF), while partition 0's ruled branch net
+carried 25.6 fF with 11.9 fF of coupling (T24, unruled: 54.5 fF with
+46.6 fF). T25e's worst hold path at FF (-55.0 ps, two registers of the
+broadcast FIFO on neighbouring leaves) had 121 ps of clock skew, 123 ps at
+FF in the stage after clknet_7_41_0_clk against 41 ps on the launch side.
+
+``clock_trunk_ndr`` (``flow/cts.tcl``) gives the tree's rule to every net
+of the tree that drives a cell of the tree (the tree builder's dummy loads,
+which drive nothing, aside): on T25's tree 388 more nets, with 1,102 leaf
+nets left without it. T26 ran the clock-tree and global-route stages with
+it on T22's placement, 8 threads a stage:
+
+.. code-block:: text
+
+                            T25 (branches ruled)    T26 (whole trunk ruled)
+   after the tree           setup +2.7, hold -20.7  the same (the rule acts on routing)
+   first global route       overflow 3              overflow 0 (demand 2,129,867 against 2,066,939)
+   after the repair         overflow 13             overflow 0
+   on the global routes     setup -5.4, hold -4.1   setup -8.4 (TNS -47.4), hold -37.3
+
+The rule costs 3% of routing demand and leaves no overflow. Its effect on
+coupling shows only on routed and extracted wires; T26 was stopped at
+global route.

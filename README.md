@@ -112,7 +112,7 @@ passes), M1 to M6 without vias; the partitions show as their abstracts.
 | four-state reset, partition | no control output unknown | 4 passed, 0 failed | `scripts/four_state_reset.py --netlist`, run P20v |
 | flat timing, both levels | 0, and each crossing path within its budget | T25e: setup −38.5 ps, hold −35.3 ps at SS and −55.0 ps at FF; every crossing path's flat slack −4.4 ps or better; setup over budget on 4 of 16 edges (the north outputs of partitions 0 to 2, the north inputs of partition 3 on one path), hold on 2 at SS and 7 at FF (open); T24e: −77.2 ps, −41.3 ps, −63.9 ps; T24: −68.5 ps, −122.1 ps, −136.7 ps | `scripts/flat_timing.py` on T25e's and P20v's sign-off parasitics, `runs/top_eco.rst` |
 | top detailed route | 0 violations | T25e: 312 after the ECO stage's six passes (24,376, 7,706, 7,025, 953, 463, 312; 88 minutes on 8 threads); T25 before its ECO: 287; T24e: 365; T24: 418; T22: 654 after four (open) | runs T25e (flow `f6ab861`), T25 and T24e (flow `0194e6b`), T24 (flow `8319435`), T22 (flow `979b595`), `runs/top_eco.rst` |
-| top sign-off, both modes | SIGNOFF PASS | no verdict: the layout, timing and logic groups only (T25e); open on slack (hold), routing (306 markers), electrical (slew), clocks (port skew 104.1 ps), size; equiv, rtl and placement are 'tool:' rows; drc and lvs not run (memory and time) (open) | `signoff run --only layout,timing,logic` on run T25e, 54 minutes on 4 cores beside another run, `runs/top_eco.rst` |
+| top sign-off, both modes | SIGNOFF PASS | no verdict: the layout, timing and logic groups only (T25e); open on slack (hold), routing (306 markers), electrical (slew), clocks (port skew 104.1 ps), size; equiv, rtl and placement are 'tool:' rows; lvs (4 shorts, all at the north cap's routing markers); drc (supply vias in channels c23 and c12, and the north cap) (open) | `signoff run --only layout,timing,logic` on run T25e, 54 minutes on 4 cores beside another run, and `--only lvs` (526 s) and `--only drc`, `runs/top_eco.rst` |
 | top signed-off timing | 0 | T25e: setup met (+2.6 ps at SS), hold −35.3 ps at SS (63 endpoints), −47.1 ps at TT (231), −55.0 ps at FF (577) (open); T24e: setup −35.3 ps, hold −41.3 ps, −52.3 ps, −63.9 ps; T24: setup met, hold −102.3 ps, −115.0 ps, −126.5 ps | `signoff run --only layout,timing,logic`, runs T25e, T24e and T24, `runs/top_eco.rst` |
 | top static IR drop | 2.0% per rail (the top's share of 3%) | T25e: 1.45% VDD at wire6525, 1.53% VSS at gain3540 (passes); T24e: 2.40% and 2.56%, beside rows of the tree's long-wire buffers side by side in the south cap; T24: 2.47% and 2.39% (estimate: SRAM powers as specified) | `signoff run` on runs T25e, T24e and T24, `runs/top_eco.rst` |
 | scan shift through every chain, top | all chains, no SRAM enabled | 8 of 8 chains, 6,308 to 6,313 cells each; none of the 35 SRAMs enabled in 6,513 shift cycles | `scripts/scan_shift.py`, run T25e (as on T24e) |
@@ -143,10 +143,17 @@ Open items, each in `signoff/pending` where sign-off judges it:
   ps against 55.6 ps on T25e (278 of 1,005 port registers over; T24e:
   75.7 ps): the late ones sit at the die's two ends, the latest in the
   north cap's ingress FIFO, farthest from the root in channel c12.
-- The top's sign-off ran the layout, timing and logic groups only: drc
-  alone is about 20 core-hours at the top (356 windows of 3 to 4 minutes
-  and up to 9 GB each), and LVS on T16, with the partitions drawn in, grew
-  past 43.5 GB while tracing on this 47 GB machine.
+- The top's sign-off ran the layout, timing and logic groups, and lvs on
+  its own (T25e, 526 s). LVS now traces the partitions to their pins only,
+  P20v's passing run standing for their insides (on T16, traced whole, it
+  grew past 43.5 GB and was stopped): wires, cells, wells, devices, ports
+  and opens pass, and its 4 shorts all sit at routing markers in the north
+  cap, one of them joining VDD and VSS through two signal nets shorted to
+  the via stacks' pads. DRC ran on its own too (T25e, 36 minutes on 7
+  cores, on 364 of the die's 1,820 windows): besides 4 markers at the
+  north cap's routing shorts, the supply vias between M7, M8 and M9 break
+  their spacing and width rules (1,850 markers) in channels c23 and c12,
+  where the top's grids meet over the channels.
   Sign-off's placement check runs OpenROAD's `check_placement`,
   which stops with a range error on the top's fence regions, as it does in
   the flow (without the regions, on a scratch copy, it runs clean); that
