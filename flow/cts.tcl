@@ -568,6 +568,60 @@ if {[info exists block_branch_ndr] && $block_branch_ndr} {
   puts "Non-default rule [$rule getName] on $ruled branch nets"
 }
 
+# The tree's trunk under its rule
+# Where the settings ask for it (clock_trunk_ndr), every net of the tree
+# that drives a cell of the tree (a buffer, inverter or clock gate), not
+# only registers and macros, takes the same rule. On T25e's routed wires,
+# where only the root and the partitions' branches had it, the 79 other
+# trunk nets over 20 fF carried 55.6% of their capacitance as coupling
+# (clknet_7_41_0_clk: 44.0 of 52.3 fF), and the top's worst hold path
+# (-55.0 ps at FF, inside the broadcast FIFO) had 121 ps of skew between
+# two leaves of one region, 123 ps of it in the stage after that net; the
+# branch nets under the rule carried 25.6 fF with 11.9 fF of coupling
+# (block_clknet_1, against 54.5 fF with 46.6 fF on T24 without it).
+if {[info exists clock_trunk_ndr] && $clock_trunk_ndr} {
+  set rule NULL
+  foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      set rule [$net getNonDefaultRule]
+      break
+    }
+  }
+  if {$rule eq "NULL"} {
+    error "no clock net carries the tree's non-default rule"
+  }
+  set ruled 0
+  set leaves 0
+  set nets [list [[$block findBTerm clk] getNet]]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    set trunk 0
+    foreach term [$net getITerms] {
+      if {![$term isInputSignal]} continue
+      set inst [$term getInst]
+      if {![regexp {^(BUF|INV|HB|ICG)} [[$inst getMaster] getName]]} continue
+      # The tree builder's dummy loads (clkload*) drive nothing
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          set trunk 1
+          lappend nets [$output getNet]
+        }
+      }
+    }
+    if {!$trunk} {
+      incr leaves
+    } elseif {[$net getNonDefaultRule] eq "NULL"} {
+      $net setNonDefaultRule $rule
+      incr ruled
+    }
+  }
+  if {!$ruled} {
+    error "clock_trunk_ndr: no trunk net left without the rule"
+  }
+  puts "Non-default rule [$rule getName] on $ruled more trunk nets; $leaves leaf nets without it"
+}
+
 # The tree stays where it is
 # Legalizing the hold buffers at the top moved cells by 278,000 um in all,
 # and may take any cell up to 1,500 um away. Every buffer, inverter and

@@ -161,6 +161,10 @@ set clock_root_buffer BUFx12_ASAP7_75t_L
 # and on the partitions' long branches (block_branch_ndr, flow/cts.tcl)
 set clock_ndr root_only
 set block_branch_ndr 1
+# and on every other net of the trunk, leaves aside (clock_trunk_ndr,
+# flow/cts.tcl): T25e's unruled trunk nets carried 75 to 86% of their
+# capacitance as coupling on the routed wires
+set clock_trunk_ndr 1
 # Strong clock buffers keep a cell's width free on each side (22 sites of
 # 0.054 um), so that no row holds three to five of them side by side as in
 # T22 and T24, whose static drop peaked beside such rows

@@ -629,6 +629,17 @@ views and is an estimate.
      - incremental route ended with congestion (45 minutes, one thread)
      - 505,718 a tenth of the way into the first pass
      - 14,330 cells added by the ECO
+   * - T26
+     - ``ac7bf81``
+     - top
+     - T22's placement; as T25 with the tree's rule on every trunk net
+       (388 more nets); stopped at global route
+     - +2.7 after the tree, −8.4 at global route
+     - −47.4 at global route
+     - −20.7 after the tree, −37.3 at global route
+     - 0, and 0 after the repair's last full global route
+     - not run
+     - as T25
 
 The flow scripts of these runs are those of ``c3d8a0d``, apart from comment
 wording and the top's grid and macro scripts, which changed after T1. P3 was
@@ -705,4 +716,5 @@ threshold-swap and final stages of that commit, 8 threads a stage; T24i
 ran that commit's ECO stage in the mode that keeps the unchanged nets'
 wires on T24's routed database, 6 threads, and was stopped in its
 detailed route (``top_eco.rst``). The picture ``damselfly_qeq_routed.png``
-is now T25e's.
+is now T25e's. T26 ran the clock-tree and global-route stages of the
+commit that records it, 8 threads a stage, on T22's placement.
