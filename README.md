@@ -66,6 +66,11 @@ SS, port skew 104.1 ps and 306 routing markers, none on M8
 (`signoff/pending`). Keeping the unchanged nets' wires in the ECO (T24i)
 failed: the router, started from them, again found violations all over
 the block.
+On T25e's routed wires the tree's trunk nets outside the rule carried 75
+to 86% of their capacitance as coupling, and the worst hold path had 121
+ps of skew between two neighbouring leaves; T26 (`c6d0c11`) puts the
+rule on the whole trunk and reached global route without overflow; it
+has not been routed in detail.
 The earlier attempts on the top's routing, each on a traced cause, had
 missed: the macros' clocks on branches of their own (T16, 526,949 of
 overflow), a shorter partition lead (T17, 442,869), the partial sums added
@@ -129,9 +134,10 @@ Open items, each in `signoff/pending` where sign-off judges it:
   −151.4 ps and −60.9 ps before the threshold-swap stage: the repair is
   judged on estimates of the nets it changed and on the old extraction of
   the rest, while every net is routed anew. Keeping the unchanged nets'
-  wires (T24i) failed in the detailed router, so the next step is a
-  second ECO round on T25e's own extraction, with the hold margin set
-  from the first round's loss.
+  wires (T24i) failed in the detailed router. The clock trunk's coupling
+  is the traced cause of the worst skew (T26 rules the whole trunk, to
+  global route so far); a second ECO round on the routed extraction is
+  the other next step.
 - The top's routing: 312 router violations after T25e's six passes, and
   306 sign-off markers, none on M8 now that the ECO routes in a session of
   its own (T24e: 2,348, 1,983 of them on M8). 181 sit in the north cap
