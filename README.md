@@ -64,13 +64,14 @@ through routing. T25e, T25 through the ECO stage, signs off on setup
 at FF (T24e: −41.3 ps and −63.9 ps), 2,275 pins over the slew limit at
 SS, port skew 104.1 ps and 306 routing markers, none on M8
 (`signoff/pending`). Keeping the unchanged nets' wires in the ECO (T24i)
-failed: the router, started from them, again found violations all over
-the block.
+failed: the router, started from them, found 505,718 violations a tenth
+of the way into its first pass.
 On T25e's routed wires the tree's trunk nets outside the rule carried 75
 to 86% of their capacitance as coupling, and the worst hold path had 121
 ps of skew between two neighbouring leaves; T26 (`c6d0c11`) puts the
-rule on the whole trunk and reached global route without overflow; it
-has not been routed in detail.
+rule on the whole trunk and reached global route without overflow (hold
+on its global routes −37.3 ps, against T25's −4.1 ps); it has not been
+routed in detail.
 The earlier attempts on the top's routing, each on a traced cause, had
 missed: the macros' clocks on branches of their own (T16, 526,949 of
 overflow), a shorter partition lead (T17, 442,869), the partial sums added
