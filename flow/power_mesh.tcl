@@ -64,6 +64,17 @@ proc mesh_via {block name template rows cols} {
   return $via
 }
 
+proc mesh_strap_blocked {taken low high space} {
+  # Whether a strap from low to high comes within space of a strap in taken
+  foreach edges $taken {
+    lassign $edges taken_low taken_high
+    if {$taken_low < $high + $space && $taken_high > $low - $space} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc add_power_mesh {pitch_um} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -80,6 +91,26 @@ proc add_power_mesh {pitch_um} {
   }
   set added_straps 0
   set added_vias 0
+  set skipped_straps 0
+  # Every strap already on M8 and M9, of either rail: a new strap keeps the
+  # layer's spacing from each (the floorplan's grid lays one strap a rail off
+  # the pitch, in channels c23 and c12, and a mesh strap over it put two via
+  # arrays a cut pitch out of step: V7.S, V8.S and V8.W in run T25e)
+  set m8_taken {}
+  set m9_taken {}
+  foreach name {VDD VSS} {
+    foreach edges [mesh_strap_positions $block [$block findNet $name] M8] {
+      lappend m8_taken [lrange $edges 0 1]
+    }
+    foreach edges [mesh_strap_positions $block [$block findNet $name] M9] {
+      lappend m9_taken [lrange $edges 0 1]
+    }
+  }
+  set m8_space [$m8 getSpacing]
+  set m9_space [$m9 getSpacing]
+  if {$m8_space <= 0 || $m9_space <= 0} {
+    error "power mesh: no spacing rule for M8 or M9"
+  }
   foreach name {VDD VSS} {
     set net [$block findNet $name]
     set swire [lindex [$net getSWires] 0]
@@ -105,6 +136,10 @@ proc add_power_mesh {pitch_um} {
       if {$y < [$core yMin] || [lsearch -exact -integer $row_edges $y] >= 0} {
         continue
       }
+      if {[mesh_strap_blocked $m8_taken $y [expr {$y + $row_width}] $m8_space]} {
+        incr skipped_straps
+        continue
+      }
       odb::dbSBox_create $swire $m8 $row_x0 $y $row_x1 [expr {$y + $row_width}] STRIPE
       lappend new_rows $y
       incr added_straps
@@ -112,6 +147,10 @@ proc add_power_mesh {pitch_um} {
     set new_columns {}
     for {set x $column_base} {$x + $column_width <= [$core xMax]} {incr x $pitch} {
       if {$x < [$core xMin] || [lsearch -exact -integer $column_edges $x] >= 0} {
+        continue
+      }
+      if {[mesh_strap_blocked $m9_taken $x [expr {$x + $column_width}] $m9_space]} {
+        incr skipped_straps
         continue
       }
       odb::dbSBox_create $swire $m9 $x $column_y0 [expr {$x + $column_width}] $column_y1 STRIPE
@@ -156,5 +195,6 @@ proc add_power_mesh {pitch_um} {
       }
     }
   }
-  puts "Power mesh: $added_straps M8 and M9 straps and $added_vias vias added at a $pitch_um um pitch"
+  puts "Power mesh: $added_straps M8 and M9 straps and $added_vias vias added at a $pitch_um um pitch,\
+    $skipped_straps left out beside a strap already there"
 }
