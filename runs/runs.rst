@@ -638,8 +638,22 @@ views and is an estimate.
      - −47.4 at global route
      - −20.7 after the tree, −37.3 at global route
      - 0, and 0 after the repair's last full global route
-     - not run
+     - pass 0: 28,605 router violations (55 minutes on 8 threads; T25:
+       22,604 in 37)
      - as T25
+   * - T25f
+     - ``ac7bf81``
+     - top
+     - T25e's threshold-swap database through the final stage of
+       ``5cb3f61`` (no mesh strap within M8's or M9's spacing of another),
+       GDS, layout check only
+     - as T25e
+     - as T25e
+     - as T25e
+     - as T25e
+     - layout check: V7.S, V8.S and V8.W pass (T25e: 1,850 markers), 4
+       M4.S.2 markers at the north cap's routing shorts
+     - as T25e; 2 of 350 mesh straps left out
 
 The flow scripts of these runs are those of ``c3d8a0d``, apart from comment
 wording and the top's grid and macro scripts, which changed after T1. P3 was
@@ -716,5 +730,8 @@ threshold-swap and final stages of that commit, 8 threads a stage; T24i
 ran that commit's ECO stage in the mode that keeps the unchanged nets'
 wires on T24's routed database, 6 threads, and was stopped in its
 detailed route (``top_eco.rst``). The picture ``damselfly_qeq_routed.png``
-is now T25e's. T26 ran the clock-tree and global-route stages of the
-commit that records it, 8 threads a stage, on T22's placement.
+is now T25e's. T26 ran the clock-tree and global-route stages of
+``c6d0c11``, 8 threads a stage, on T22's placement, and then its
+detailed-route stage. T25f ran the final stage of ``5cb3f61`` on T25e's
+threshold-swap database, and sign-off's layout check alone on its GDS (2
+cores beside two runs).

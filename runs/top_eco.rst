@@ -367,3 +367,32 @@ it on T22's placement, 8 threads a stage:
 The rule costs 3% of routing demand and leaves no overflow. Its effect on
 coupling shows only on routed and extracted wires; T26 was stopped at
 global route.
+
+T25f: the mesh's straps apart from the grid's
+---------------------------------------------
+
+The V7 and V8 markers of T25e's layout check lie where two M8 straps of
+one rail overlap: the floorplan's grid lays one strap a rail off the 25 um
+pitch (VDD at y = 273.156 um in channel c23, VSS at y = 464.356 um in c12),
+and the final stage's mesh laid its own strap at the 5 um pitch 0.876 um
+from each, with its own V7 and V8 arrays, so two arrays stood a fraction of
+a cut pitch out of step. ``5cb3f61`` leaves out any mesh strap that would
+come within the layer's spacing of a strap already on that layer. On
+T25e's threshold-swap database the mesh then leaves out 2 of its 350
+straps, and no two M8 or M9 straps stand closer than the spacing (the
+same query on the old mesh finds the 2 overlaps).
+
+T25f is that database through the final stage of ``5cb3f61``; ``signoff
+run --only drc -j 2`` on its GDS (own ``--out``, 104 minutes beside two
+runs, the same 364 windows):
+
+.. code-block:: text
+
+                    T25e     T25f
+   V7.S.1-2-3      1,274     pass
+   V8.S.1-2          296     pass
+   V8.W.1            280     pass
+   M4.S.2              4        4   (the north cap's routing shorts)
+
+3 of 4 items pass; what is left is the north cap's routing.
+
