@@ -9,7 +9,12 @@ add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.4 -pitch 25.0 -offset 
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.4 -pitch 25.0 -offset 5.0
 add_pdn_connect -grid core -layers {M1 M2}
 # The kit's via spacing above M6 needs wider cut pitches than pdngen's default
-add_pdn_connect -grid core -layers {M2 M7} -cut_pitch 0.078
+# Two cuts across: the stack's pads on M3 to M6 then close two or three
+# tracks under each M7 strap instead of seven, like the partition's M5
+# straps (T25e: 233 of its 306 routing markers were M3 shorts against the
+# seven-cut stacks' pads, 181 of them in the north cap under the pins). At
+# a few microamperes a rail crossing the stack's drop stays far under 1 mV.
+add_pdn_connect -grid core -layers {M2 M7} -cut_pitch 0.078 -max_columns 2
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
