@@ -282,3 +282,6 @@ set eco_setup_margin_ps 5
 set eco_hold_margin_ps 15
 set eco_reroute full
 set eco_route_iterations 5
+# The threshold-swap stage moves the drivers of slow pins to SLVT
+# (flow/vt_eco.tcl)
+set vt_slew_passes 2

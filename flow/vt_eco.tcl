@@ -454,12 +454,76 @@ if {[hold_slack] < $vt_hold_target_ps} {
 }
 incr swapped $hold_swaps
 
+# Slew by swaps to SLVT
+# Where the level asks for it (vt_slew_passes), the driver of each pin over
+# its slew limit at SS moves to SLVT, whose stronger drive sharpens the
+# edge on the same wires. The ECO stage repairs slew on its extraction and
+# then routes every net again, and the new wires break the limit anew
+# (T25e: 2,275 pins at sign-off). A swap is undone where the hold slack
+# through the cell falls below the hold target (or below its slack before,
+# where that was lower). On T25e's final wires one pass took the pins over
+# from 2,188 to 1,679; the rest are driven by cells already in SLVT.
+proc slew_violator_pins {} {
+  global reports
+  set path $reports/5_4_vt_slew_probe.rpt
+  report_check_types -max_slew -violators -corner ss > $path
+  set file [open $path]
+  set pins {}
+  foreach line [split [read $file] \n] {
+    if {[string match *VIOLATED* $line]} {
+      lappend pins [lindex $line 0]
+    }
+  }
+  close $file
+  return [lsort -unique $pins]
+}
+set slew_swaps 0
+set slew_tried {}
+if {[info exists vt_slew_passes]} {
+  set pins [slew_violator_pins]
+  puts "Slew: [llength $pins] pins over the limit at SS"
+  for {set pass 1} {$pass <= $vt_slew_passes} {incr pass} {
+    set chosen {}
+    foreach name $pins {
+      foreach driver [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $name]] -filter "direction == output"] {
+        set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+        if {$inst eq "NULL" || [dict exists $slew_tried [$inst getName]]} continue
+        dict set slew_tried [$inst getName] 1
+        set twin [slvt_twin $inst]
+        if {$twin eq ""} continue
+        dict set chosen [$inst getName] [list $inst [output_hold_slack $inst] [[$inst getMaster] getName]]
+        swap $inst $twin
+      }
+    }
+    if {![dict size $chosen]} {
+      puts "Slew pass $pass: no driver left to swap"
+      break
+    }
+    retime
+    set kept 0
+    dict for {name entry} $chosen {
+      lassign $entry inst hold_before master
+      if {[output_hold_slack $inst] < min($hold_before, $vt_hold_target_ps)} {
+        swap $inst $master
+        incr undone
+      } else {
+        incr kept
+      }
+    }
+    incr slew_swaps $kept
+    retime
+    set pins [slew_violator_pins]
+    puts "Slew pass $pass: $kept swapped, [llength $pins] pins over the limit at SS"
+  }
+}
+incr swapped $slew_swaps
+
 set after [figures]
 puts "After: $after"
 set summary [open $reports/5_4_vt_summary.txt w]
 puts $summary "before: $before"
 puts $summary "after: $after"
-puts $summary "swapped $swapped ($skew_swaps capture registers and launch clock buffers, $block_clock_swaps block clock buffers, $hold_swaps slower for hold), undone $undone"
+puts $summary "swapped $swapped ($skew_swaps capture registers and launch clock buffers, $block_clock_swaps block clock buffers, $hold_swaps slower for hold, $slew_swaps for slew), undone $undone"
 close $summary
 report_checks -path_delay max -corner ss -group_path_count 10 -format full_clock_expanded > $reports/5_4_vt_setup.rpt
 report_checks -path_delay min -corner ff -group_path_count 10 -format full_clock_expanded > $reports/5_4_vt_hold_ff.rpt
