@@ -285,3 +285,8 @@ set eco_route_iterations 5
 # The threshold-swap stage moves the drivers of slow pins to SLVT
 # (flow/vt_eco.tcl)
 set vt_slew_passes 2
+# and the clock buffers of port registers to SLVT or RVT, toward arrivals
+# within 45 ps of their mean (sign-off allows 55.6), up to four levels
+# above a late register
+set vt_port_skew_ps 45
+set vt_port_levels 4

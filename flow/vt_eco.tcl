@@ -398,8 +398,9 @@ proc longest_stages {path_end tried deficit} {
   return {}
 }
 
-set hold_swaps 0
-if {[hold_slack] < $vt_hold_target_ps} {
+proc load_rvt_views {} {
+  global platform_dir rvt_views_read
+  if {[info exists rvt_views_read]} return
   foreach corner {ss ff} {
     foreach group {AO INVBUF OA SIMPLE} {
       foreach lib [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_RVT_[string toupper $corner]_nldm_*.lib.gz] {
@@ -407,6 +408,12 @@ if {[hold_slack] < $vt_hold_target_ps} {
       }
     }
   }
+  set rvt_views_read 1
+}
+
+set hold_swaps 0
+if {[hold_slack] < $vt_hold_target_ps} {
+  load_rvt_views
   set tried_hold {}
   for {set pass 1} {$pass <= $max_passes} {incr pass} {
     retime
@@ -453,6 +460,169 @@ if {[hold_slack] < $vt_hold_target_ps} {
   }
 }
 incr swapped $hold_swaps
+
+# Port registers' clocks
+# Where the level gives vt_port_skew_ps, the clock buffers of port
+# registers change threshold so that each register's clock
+# arrives within that much of their mean at SS: the leaf buffers of late
+# registers, then their parents one level at a time, move to SLVT, and the
+# leaf buffers of early ones to RVT. The ECO routes the tree's nets again
+# and their arrivals move with the new wires: on T25e's final wires the
+# ingress FIFO's registers in the north cap's west corner arrived up to
+# 104 ps after the mean at sign-off, against 55.6 ps allowed, and the
+# egress registers in the south cap 43 ps before it on average. A level of
+# swaps is undone where the worst deviation does not fall, the worst setup
+# or hold slack falls below its target and its value before, or the total
+# negative hold slack over both corners grows by more than a tenth.
+# Registers in the fan-out of an input port (at their D pins) or the fan-in
+# of an output port, traced through the netlist up to registers and
+# hardened blocks, scan and test ports aside (1,000 registers on T25e,
+# where sign-off counts 1,005)
+proc port_registers {} {
+  set block [ord::get_db_block]
+  set found {}
+  set seen {}
+  set queue {}
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [string match scan* $name] || $name eq "test_mode"} continue
+    lappend queue [list $net [$bterm getIoType]]
+  }
+  while {[llength $queue]} {
+    set queue [lassign $queue item]
+    lassign $item net way
+    if {[dict exists $seen $way,[$net getName]]} continue
+    dict set seen $way,[$net getName] 1
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$master isBlock]} continue
+      set register [expr {[$inst findITerm CLK] ne "NULL"}]
+      if {$way eq "INPUT" && [$iterm isInputSignal]} {
+        if {$register} {
+          if {[[$iterm getMTerm] getName] eq "D"} {
+            dict set found [$inst getName] $inst
+          }
+          continue
+        }
+        foreach other [$inst getITerms] {
+          if {[$other isOutputSignal] && [$other getNet] ne "NULL"} {
+            lappend queue [list [$other getNet] INPUT]
+          }
+        }
+      } elseif {$way eq "OUTPUT" && [$iterm isOutputSignal]} {
+        if {$register} {
+          dict set found [$inst getName] $inst
+          continue
+        }
+        foreach other [$inst getITerms] {
+          set n [$other getNet]
+          if {[$other isInputSignal] && $n ne "NULL" && [$n getSigType] eq "SIGNAL"} {
+            lappend queue [list $n OUTPUT]
+          }
+        }
+      }
+    }
+  }
+  return [dict values $found]
+}
+proc port_arrivals {registers} {
+  set arrivals {}
+  foreach inst $registers {
+    lappend arrivals [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
+  }
+  set mean [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}]
+  set deviations {}
+  foreach arrival $arrivals {
+    lappend deviations [expr {$arrival - $mean}]
+  }
+  return $deviations
+}
+proc worst_deviation {deviations} {
+  set worst 0.0
+  foreach deviation $deviations {
+    set worst [expr {max($worst, abs($deviation))}]
+  }
+  return $worst
+}
+proc clock_twin {inst direction} {
+  set name [[$inst getMaster] getName]
+  if {![string match BUF* $name] || ![string match *_ASAP7_75t_L $name]} {
+    return ""
+  }
+  set twin [string range $name 0 end-1][expr {$direction eq "earlier" ? "SL" : "R"}]
+  if {[[ord::get_db] findMaster $twin] eq "NULL" || ![llength [get_lib_cells -quiet */$twin]]} {
+    return ""
+  }
+  return $twin
+}
+set port_swaps 0
+if {[info exists vt_port_skew_ps]} {
+  load_rvt_views
+  retime
+  set registers [port_registers]
+  set deviations [port_arrivals $registers]
+  puts [format "Port registers: %d, worst deviation %.1f ps at SS" [llength $registers] [worst_deviation $deviations]]
+  # Late registers' chains, level by level from the leaf; early registers'
+  # leaves, once
+  set chains {}
+  set early {}
+  foreach inst $registers deviation $deviations {
+    set chain [clock_chain $inst]
+    if {$deviation > $vt_port_skew_ps} {
+      lappend chains $chain
+    } elseif {$deviation < -$vt_port_skew_ps && [llength $chain]} {
+      dict set early [[lindex $chain 0] getName] [lindex $chain 0]
+    }
+  }
+  set steps {}
+  for {set level 0} {$level < $vt_port_levels} {incr level} {
+    set group {}
+    foreach chain $chains {
+      if {$level < [llength $chain]} {
+        dict set group [[lindex $chain $level] getName] [lindex $chain $level]
+      }
+    }
+    lappend steps earlier $group
+  }
+  lappend steps later $early
+  foreach {direction group} $steps {
+    set worst_before [worst_deviation [port_arrivals $registers]]
+    set setup_before [worst_slack -max -corner ss]
+    set hold_before [hold_slack]
+    set hold_total_before [hold_total]
+    set changed {}
+    dict for {name inst} $group {
+      set twin [clock_twin $inst $direction]
+      if {$twin eq ""} continue
+      lappend changed [list $inst [[$inst getMaster] getName]]
+      swap $inst $twin
+    }
+    if {![llength $changed]} continue
+    retime
+    set worst_after [worst_deviation [port_arrivals $registers]]
+    set setup_after [worst_slack -max -corner ss]
+    set hold_after [hold_slack]
+    if {$worst_after >= $worst_before
+        || ($setup_after < $setup_target && $setup_after < $setup_before)
+        || ($hold_after < $vt_hold_target_ps && $hold_after < $hold_before)
+        || [hold_total] < 1.1 * $hold_total_before} {
+      foreach entry $changed {
+        swap {*}$entry
+      }
+      incr undone [llength $changed]
+      retime
+      set kept 0
+    } else {
+      set kept [llength $changed]
+      incr port_swaps $kept
+    }
+    puts [format "Port clocks %s: %d buffers, worst deviation %.1f ps to %.1f ps, setup %.1f ps, hold %.1f ps; %s"       $direction [llength $changed] $worst_before $worst_after $setup_after $hold_after       [expr {$kept ? "kept" : "undone"}]]
+  }
+  puts [format "Port registers: worst deviation %.1f ps at SS" [worst_deviation [port_arrivals $registers]]]
+}
+incr swapped $port_swaps
 
 # Slew by swaps to SLVT
 # Where the level asks for it (vt_slew_passes), the driver of each pin over
@@ -523,7 +693,7 @@ puts "After: $after"
 set summary [open $reports/5_4_vt_summary.txt w]
 puts $summary "before: $before"
 puts $summary "after: $after"
-puts $summary "swapped $swapped ($skew_swaps capture registers and launch clock buffers, $block_clock_swaps block clock buffers, $hold_swaps slower for hold, $slew_swaps for slew), undone $undone"
+puts $summary "swapped $swapped ($skew_swaps capture registers and launch clock buffers, $block_clock_swaps block clock buffers, $hold_swaps slower for hold, $port_swaps port clock buffers, $slew_swaps for slew), undone $undone"
 close $summary
 report_checks -path_delay max -corner ss -group_path_count 10 -format full_clock_expanded > $reports/5_4_vt_setup.rpt
 report_checks -path_delay min -corner ff -group_path_count 10 -format full_clock_expanded > $reports/5_4_vt_hold_ff.rpt
