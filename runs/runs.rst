@@ -633,13 +633,16 @@ views and is an estimate.
      - ``ac7bf81``
      - top
      - T22's placement; as T25 with the tree's rule on every trunk net
-       (388 more nets); stopped at global route
-     - +2.7 after the tree, −8.4 at global route
-     - −47.4 at global route
-     - −20.7 after the tree, −37.3 at global route
+       (388 more nets); six detailed-route passes; the ECO stage stopped
+       after its first figures
+     - +2.7 after the tree, −8.4 at global route, −62.6 routed (ECO's
+       extraction; T25: −77.0)
+     - −47.4 at global route, −1,964.0 routed
+     - −20.7 after the tree, −37.3 at global route, −46.8 (FF) routed
+       (T25: −67.7)
      - 0, and 0 after the repair's last full global route
-     - pass 0: 28,605 router violations (55 minutes on 8 threads; T25:
-       22,604 in 37)
+     - 28,605, 8,727, 7,553, 1,615, 770, 506 router violations (4 hours on
+       8 threads beside other runs; T25: 22,604 to 287)
      - as T25
    * - T25f
      - ``ac7bf81``
@@ -654,6 +657,45 @@ views and is an estimate.
      - layout check: V7.S, V8.S and V8.W pass (T25e: 1,850 markers), 4
        M4.S.2 markers at the north cap's routing shorts
      - as T25e; 2 of 350 mesh straps left out
+   * - T25s
+     - ``ac7bf81``
+     - top
+     - T25e's ECO database through the threshold-swap stage of
+       ``f8f8dec`` (drivers of slow pins to SLVT) and the final stage,
+       sign-off of the layout, timing and logic groups
+     - −37.1 after the swaps; met signed off (+3.7, SS); flat −38.8
+     - −479.3 after the swaps
+     - −60.9 (FF) after the swaps; −35.3 (SS), −47.1 (TT), −55.0 (FF)
+       signed off; flat −35.3, −55.0
+     - as T25e
+     - as T25e (306 sign-off markers); 1,803 pins over the slew limit at
+       SS (T25e: 2,275); static drop passes
+     - as T25e, 593 drivers in SLVT (SLVT share 5.2%)
+   * - T25p
+     - ``ac7bf81``
+     - top
+     - as T25s with the threshold-swap stage of ``5b1b7e8`` (port
+       registers' clock buffers toward their mean), sign-off of the
+       layout, timing and logic groups
+     - −37.1 after the swaps; met signed off (+3.7, SS); flat −37.0
+     - −487.2 after the swaps
+     - −60.9 (FF) after the swaps; −31.1 (SS), −47.1 (TT), −55.0 (FF) signed off; flat −31.1, −55.0
+     - as T25e
+     - as T25e (306 sign-off markers); 1,803 pins over the slew limit at SS; port skew 90.6 ps (T25e: 104.1); static drop passes
+     - as T25s, 51 clock buffers changed threshold
+   * - T27
+     - ``ac7bf81``
+     - top
+     - from the floorplan with the M2-to-M7 via stacks two cuts across
+       (``f291940``), the ruled trunk and the new mesh; detailed route
+     - +3.0 placed, +2.4 after the tree, −12.4 at global route
+     - −30.3 at global route
+     - −23.8 after the tree, −6.1 at global route
+     - 16 (M6 and M7 gcells of no capacity at partitions' edges), 16
+       after the repair
+     - 21,923 and 4,656 in the first two passes (T26: 28,605 and
+       8,727); stopped in the third
+     - 54,441 standard cells placed (T22: 54,480)
 
 The flow scripts of these runs are those of ``c3d8a0d``, apart from comment
 wording and the top's grid and macro scripts, which changed after T1. P3 was
@@ -732,6 +774,12 @@ wires on T24's routed database, 6 threads, and was stopped in its
 detailed route (``top_eco.rst``). The picture ``damselfly_qeq_routed.png``
 is now T25e's. T26 ran the clock-tree and global-route stages of
 ``c6d0c11``, 8 threads a stage, on T22's placement, and then its
-detailed-route stage. T25f ran the final stage of ``5cb3f61`` on T25e's
+detailed-route stage, and the ECO stage of ``c6d0c11`` up to its first
+figures. T25f ran the final stage of ``5cb3f61`` on T25e's
 threshold-swap database, and sign-off's layout check alone on its GDS (2
-cores beside two runs).
+cores beside two runs). T25s and T25p ran the threshold-swap and final
+stages of ``f8f8dec`` and ``5b1b7e8`` on T25e's ECO database, 2 threads,
+and sign-off's layout, timing and logic groups on 3 and 4 cores beside
+other runs. T27 ran the flow of ``f291940`` with the clock-tree settings
+of ``c6d0c11`` from the floorplan, 6 threads a stage, beside other runs
+(``top_eco.rst``).

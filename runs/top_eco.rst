@@ -365,8 +365,123 @@ it on T22's placement, 8 threads a stage:
    on the global routes     setup -5.4, hold -4.1   setup -8.4 (TNS -47.4), hold -37.3
 
 The rule costs 3% of routing demand and leaves no overflow. Its effect on
-coupling shows only on routed and extracted wires; T26 was stopped at
-global route.
+coupling shows only on routed and extracted wires.
+
+T26 routed: the ruled trunk on extracted wires
+----------------------------------------------
+
+T26's detailed-route stage (8 threads, beside other runs) took 4 hours
+and left more violations than T25's: 28,605, 8,727, 7,553, 1,615, 770
+and 506 after its six passes (T25: 22,604 to 287). The ECO stage was
+started on it for its extraction and its first figures, and stopped in
+the repair, since its second detailed route could not end within the
+session. Both on the ECO's extraction of the routed database, before any
+repair:
+
+.. code-block:: text
+
+                                 T25 (branches ruled)    T26 (whole trunk ruled)
+   setup at SS                   -77.0 (TNS -5,894.5)    -62.6 (TNS -1,964.0)
+   hold at FF                    -67.7 (TNS -17,071.7)   -46.8 (TNS -15,575.1)
+   pins over the slew limit      2,818                   2,837
+   SRAM taps' target, SS         610.2 ps                569.0 ps (the registers' mean, 41 ps earlier)
+   partitions' pins against
+   their targets                 -30 to +77 ps           +70 to +109 ps (pads -2 or -3)
+   port registers, arrival from
+   their mean at SS              -63.8 to +61.8 ps,      -52.7 to +47.9 ps, none over
+                                 139 of 1,074 over 55.6
+
+The port figures come from an OpenSTA query outside the flow on the ECO's
+extraction (each port register's clock-pin arrival against their own
+mean), not from sign-off. The ruled trunk brings the registers' clocks in 41 to 43 ps
+earlier, so the partitions' ruled branches now arrive late against their
+targets and the ECO takes two or three pads from each; it takes 21 ps
+off the worst hold miss and 14 ps off the worst setup miss, and on its
+wires the egress registers in the south cap (mean -24.6 ps, T25: -53.2)
+and the ingress FIFO in the north cap (+12.5 ps, T25: +49.9) lie within
+the port skew limit. What the ECO's second route makes of that is not
+yet measured: on T25 it moved the ingress FIFO from +49.9 ps to +57 ps on
+average (+86 ps at worst, T25e).
+
+T25s and T25p: slew and port clocks by threshold swaps
+------------------------------------------------------
+
+The threshold-swap stage changes no placement or wire, so it can act on
+what the ECO's second route left. Two passes were added to it, each set
+by the level (the partition sets neither):
+
+* ``vt_slew_passes`` (``f8f8dec``): the driver of each pin over its slew
+  limit at SS moves to SLVT, undone where the hold slack through the cell
+  falls below its target and its value before.
+* ``vt_port_skew_ps`` (``5b1b7e8``): the port registers, found by tracing
+  the netlist from the ports (1,000 on T25e; sign-off counts 1,005), have
+  the leaf buffers of those more than 45 ps late move to SLVT, then their
+  parents a level at a time, and the leaf buffers of the early ones move
+  to RVT; a level is kept only where the worst deviation falls, setup and
+  hold stay within their bounds and the total negative hold slack grows
+  by less than a tenth.
+
+T25s ran the threshold-swap stage of ``f8f8dec`` on T25e's ECO database,
+and T25p that of ``5b1b7e8``, each then through the final stage (with the
+mesh of ``5cb3f61``) and the layout, timing and logic groups of sign-off
+(own ``--out``), 2 threads a stage. On the stage's extraction:
+
+.. code-block:: text
+
+                               T25e          T25s             T25p
+   slew pass                   -             593 drivers,     as T25s
+                                             2,203 -> 1,694
+   port registers' worst
+   deviation, SS (own)         85.8 ps       85.8 ps          70.3 ps (51 buffers:
+                                                              18, 3 kept, 1 undone
+                                                              SLVT levels; 29 RVT leaves)
+   setup, hold at FF           -37.1, -60.9  -37.1, -60.9     -37.1, -60.9
+
+Sign-off (layout, timing and logic groups):
+
+.. code-block:: text
+
+                               T25e              T25s              T25p
+   setup at SS                 +2.6              +3.7              +3.7
+   hold SS / TT / FF           -35.3/-47.1/-55.0 -35.3/-47.1/-55.0 -31.1/-47.1/-55.0
+   slew pins SS / TT / FF      2,275/1,355/1,166 1,803/1,273/1,125 1,803/1,273/1,125
+   port skew SS (over)         104.1 (278)       104.2 (277)       90.6 (278)
+   static drop VDD / VSS       1.45 / 1.53%      pass              1.46 / 1.53%
+   routing markers             306               306               306
+
+Flat timing: T25s setup -38.8 ps at SS, hold -35.3 ps at SS and -55.0 ps
+at FF, as T25e; T25p -37.0 ps, -31.1 ps and -55.0 ps. The scan-shift and target scripts pass on T25s (8 of 8
+chains; SLVT share 5.2%, 4,280 of 82,136 cells). The late port registers
+sit four or more levels below the branch that they share with the rest,
+so the swaps near the leaves move them by 15 ps at most; the ruled trunk
+(T26) acts on the cause. Sign-off counts the same 278 registers over the
+limit after the swaps, against 69 over in the project's own measure of
+T25e: its set of port registers or its mean differs from the stage's,
+which the stage cannot see.
+
+T27: the top grid's via stacks two cuts across
+----------------------------------------------
+
+233 of T25e's 306 routing markers were M3 shorts at the top grid's
+M2-to-M7 via stacks, whose pads on M3 to M6 followed the M7 straps' width
+(seven cuts, 0.496 um) and closed seven M3 tracks under every strap; the
+partition's M5 straps close two. ``f291940`` limits the stacks to two
+cuts across (pads 0.106 um). T27 ran the top from the floorplan with it
+(and with the ruled trunk of ``c6d0c11`` and the mesh of ``5cb3f61``), 6
+threads a stage, beside other runs:
+
+.. code-block:: text
+
+                             T26 (seven-cut stacks)     T27 (two-cut stacks)
+   placed setup at SS        +1.1 (T22's placement)     +3.0
+   after the tree            setup +2.7, hold -20.7     setup +2.4, hold -23.8
+   M3 and M5 resources       1,015,780 and 1,055,772    1,105,995 and 1,141,920
+   first global route        overflow 0                 16 (M6 14, M7 2: gcells of
+                                                        no capacity at partitions' edges)
+   after the repair          overflow 0                 16
+   on the global routes      setup -8.4, hold -37.3     setup -12.4 (TNS -30.3), hold -6.1
+   detailed route            28,605, 8,727, 7,553,      21,923, 4,656 (stopped in
+                             1,615, 770, 506            the third pass)
 
 T25f: the mesh's straps apart from the grid's
 ---------------------------------------------
@@ -396,3 +511,8 @@ runs, the same 364 windows):
 
 3 of 4 items pass; what is left is the north cap's routing.
 
+The narrower stacks add 9% to the global router's M3 resources and 8% to
+M5's, and the first two detailed passes leave 23% and 47% fewer
+violations than T26's, whose placement and tree were T22's and T25's.
+T27 was stopped in its third pass; whether the north cap's M3 shorts
+close is not yet known.
