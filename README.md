@@ -128,7 +128,7 @@ show as their abstracts.
 | top signed-off timing | 0 | T25p: setup met (+3.7 ps at SS), hold −31.1 ps at SS (51 endpoints), −47.1 ps at TT (228), −55.0 ps at FF (569) (open); T25e: setup met (+2.6 ps), hold −35.3 ps, −47.1 ps, −55.0 ps; T24: setup met, hold −102.3 ps, −115.0 ps, −126.5 ps | `signoff run --only layout,timing,logic`, runs T25p, T25e and T24, `runs/top_eco.rst` |
 | top static IR drop | 2.0% per rail (the top's share of 3%) | T25p: 1.46% VDD at wire6525, 1.53% VSS at gain3540 (passes; T25e 1.45% and 1.53%); T24e: 2.40% and 2.56%, beside rows of the tree's long-wire buffers side by side in the south cap (estimate: SRAM powers as specified) | `signoff run` on runs T25p, T25e and T24e, `runs/top_eco.rst` |
 | scan shift through every chain, top | all chains, no SRAM enabled | 8 of 8 chains, 6,308 to 6,313 cells each; none of the 35 SRAMs enabled in 6,513 shift cycles | `scripts/scan_shift.py`, runs T25p and T25s (as on T25e and T24e) |
-| four-state reset, top | no control output unknown | 28 passed, 0 failed on T25e's and P20v's final netlists, as on T24e's and T22's, and on T20's final, clock-tree and placed netlists, with 10 ps clock-to-output on the register models; with zero-delay registers T20 failed 12 (a simulation race behind the clock tree) | `scripts/four_state_reset.py --netlist` of `f9066d7`, runs T25e, T24e, T22 and T20 |
+| four-state reset, top | no control output unknown | 28 passed, 0 failed on T25p's and P20v's final netlists, as on T25e's, as on T24e's and T22's, and on T20's final, clock-tree and placed netlists, with 10 ps clock-to-output on the register models; with zero-delay registers T20 failed 12 (a simulation race behind the clock tree) | `scripts/four_state_reset.py --netlist` of `f9066d7`, runs T25p, T25e, T24e, T22 and T20 |
 
 Open items, each in `signoff/pending` where sign-off judges it:
 
