@@ -276,6 +276,167 @@ if {[info exists clock_leaf_pull_um]} {
   pull_clock_leaves $clock_leaf_pull_um $clock_leaf_split_um
 }
 
+# Gated and ungated registers brought together
+# With the clock gates' pins taken as plain leaves (clock_tree_options), a
+# gate's registers arrive its own delay and its subtree's after the
+# ungated registers beside them. On T28's tree the ungated leaves' means
+# lay at 579 to 772 ps at SS and the gates' at 604 to 894 ps, and the hold
+# repair then took 29,333 buffers, 12,902 of them on scan inputs and most
+# of the rest on paths from ungated registers into gated ones. Where the
+# settings give a quantile (clock_balance_quantile), the registers are
+# grouped by the gate above them, or, where there is none, by their leaf
+# net; the target is that quantile of the registers' arrivals, and each
+# group whose mean lies more than clock_balance_tolerance_ps before it gets
+# buffers in series ahead of it: ahead of the gate's clock pin, or between
+# the leaf and its registers. Each round plans a group's buffers at
+# clock_balance_step_ps each, measures again, and adds more where still
+# short; the tree is legalized and measured once more at the end.
+proc clock_register_groups {} {
+  set block [ord::get_db_block]
+  set groups [dict create]
+  foreach inst [$block getInsts] {
+    if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} continue
+    set ck [$inst findITerm CLK]
+    set leaf [$ck getNet]
+    if {$leaf eq "NULL"} continue
+    set net $leaf
+    set gate ""
+    while {1} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} break
+      set dinst [$driver getInst]
+      set master [[$dinst getMaster] getName]
+      if {[string match ICG* $master]} {
+        set gate $dinst
+        break
+      }
+      if {![regexp {^(BUF|INV)} $master]} break
+      set net [[$dinst findITerm A] getNet]
+      if {$net eq "NULL"} break
+    }
+    if {$gate ne ""} {
+      set key "gate [$gate getName]"
+      if {![dict exists $groups $key]} {
+        dict set groups $key [dict create loads [list [$gate findITerm CLK]] registers {}]
+      }
+    } else {
+      set key "leaf [$leaf getName]"
+      if {![dict exists $groups $key]} {
+        dict set groups $key [dict create loads {} registers {}]
+      }
+      dict with groups $key {
+        lappend loads $ck
+      }
+    }
+    dict with groups $key {
+      lappend registers [$inst getName]/CLK
+    }
+  }
+  return $groups
+}
+proc group_mean_arrival {group} {
+  set sum 0.0
+  set registers [dict get $group registers]
+  foreach name $registers {
+    set sum [expr {$sum + [get_property [get_pins $name] arrival_max_rise]}]
+  }
+  return [expr {$sum / [llength $registers]}]
+}
+# One round: each group short of the target by more than the tolerance
+# gets buffers ahead of it, planned at clock_balance_step_ps each
+proc balance_round {groups_name target} {
+  upvar 1 $groups_name groups
+  global clock_balance_tolerance_ps clock_balance_step_ps clock_balance_buffer
+  set block [ord::get_db_block]
+  set unit [$block getDbUnitsPerMicron]
+  set added 0
+  dict for {key group} $groups {
+    set mean [group_mean_arrival $group]
+    set deficit [expr {$target - $mean}]
+    if {$deficit <= $clock_balance_tolerance_ps} continue
+    set stages [expr {max(1, int($deficit / $clock_balance_step_ps))}]
+    set loads [dict get $group loads]
+    for {set i 0} {$i < $stages} {incr i} {
+      # Location: the middle of the loads
+      set sx 0.0
+      set sy 0.0
+      foreach load $loads {
+        set box [[$load getInst] getBBox]
+        set sx [expr {$sx + ([$box xMin] + [$box xMax]) / 2.0}]
+        set sy [expr {$sy + ([$box yMin] + [$box yMax]) / 2.0}]
+      }
+      set x [expr {$sx / [llength $loads] / $unit}]
+      set y [expr {$sy / [llength $loads] / $unit}]
+      set net [[lindex $loads 0] getNet]
+      set pins {}
+      foreach load $loads {
+        lappend pins [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]]
+      }
+      set count [incr ::clock_balance_count]
+      # The first buffer of a leaf group drives its registers and takes the
+      # leaf's own cell; the rest drive one buffer or a gate's clock pin.
+      set master $clock_balance_buffer
+      if {[string match leaf* $key] && [llength $loads] > 1} {
+        set master [[[[$net getFirstOutput] getInst] getMaster] getName]
+      }
+      # insert_buffer appends a number of its own to the names given
+      set inserted [insert_buffer -buffer_cell $master -load_pins $pins \
+        -location [list $x $y] -buffer_name clkdly_$count -net_name clkdly_net_$count]
+      set buffer [$block findInst [get_full_name $inserted]]
+      if {$buffer eq "NULL"} {
+        error "clock balance: buffer clkdly_$count was not inserted"
+      }
+      [[$buffer findITerm Y] getNet] setSigType CLOCK
+      set loads [list [$buffer findITerm A]]
+      incr added
+    }
+    dict set groups $key loads $loads
+  }
+  estimate_parasitics -placement
+  return $added
+}
+proc balance_clock_groups {} {
+  global clock_balance_quantile clock_balance_rounds
+  set groups [clock_register_groups]
+  estimate_parasitics -placement
+  set arrivals {}
+  dict for {key group} $groups {
+    foreach name [dict get $group registers] {
+      lappend arrivals [get_property [get_pins $name] arrival_max_rise]
+    }
+  }
+  set arrivals [lsort -real $arrivals]
+  set target [lindex $arrivals [expr {int($clock_balance_quantile * ([llength $arrivals] - 1))}]]
+  puts [format "Clock balance: %d groups, %d registers, arrivals %.1f to %.1f ps, target %.1f ps" \
+    [dict size $groups] [llength $arrivals] [lindex $arrivals 0] [lindex $arrivals end] $target]
+  set ::clock_balance_count 0
+  for {set round 1} {$round <= $clock_balance_rounds} {incr round} {
+    set added [balance_round groups $target]
+    puts "Clock balance round $round: $added buffers added"
+    if {!$added} break
+  }
+  # Legalized, the tree's buffers move out of the partitions and the
+  # arrivals shift: one round more on the legalized tree.
+  legalize_tree
+  estimate_parasitics -placement
+  set added [balance_round groups $target]
+  puts "Clock balance round on the legalized tree: $added buffers added"
+  set spread {}
+  dict for {key group} $groups {
+    lappend spread [group_mean_arrival $group]
+  }
+  set spread [lsort -real $spread]
+  puts [format "Clock balance: %d buffers, group means %.1f to %.1f ps against %.1f ps" \
+    $::clock_balance_count [lindex $spread 0] [lindex $spread end] $target]
+}
+if {[info exists clock_balance_quantile]} {
+  estimate_parasitics -placement
+  repair_clock_nets
+  legalize_tree
+  balance_clock_groups
+  legalize_tree
+}
+
 # SRAM taps
 # An SRAM clock pin loads 25 fF, as much as fifty registers, so each SRAM
 # gets a clock buffer of its own beside the pin. The buffer's input joins

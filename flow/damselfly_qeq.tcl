@@ -167,6 +167,15 @@ set clock_root_buffer BUFx12_ASAP7_75t_L
 # to match: gate pins from 724 to 1,710 ps, and 26 delay buffers (680 ps)
 # ahead of the registers' root (run T28, first tree).
 set clock_tree_options {-no_insertion_delay}
+# Each register group (a gate's registers, or an ungated leaf's) short of
+# the registers' 90th percentile arrival gets buffers ahead of it
+# (flow/cts.tcl): on T28's tree the group means spread from 579 to 894 ps
+# at SS, and the hold repair took 29,333 buffers.
+set clock_balance_quantile 0.9
+set clock_balance_tolerance_ps 10
+set clock_balance_step_ps 25
+set clock_balance_rounds 8
+set clock_balance_buffer BUFx4_ASAP7_75t_L
 # The tree builder's non-default rule (double spacing) on the root alone,
 # and on the partitions' long branches (block_branch_ndr, flow/cts.tcl)
 set clock_ndr root_only
