@@ -107,15 +107,43 @@ proc join_fences {} {
 # The repair is called again while it still gains, up to five rounds.
 proc repair_hold {} {
   global hold_margin_ps hold_buffer_percent
+  block_hold_uncertainty 1
   set before [worst_slack -min]
   for {set round 1} {$round <= 5} {incr round} {
     repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent $hold_buffer_percent
     set after [worst_slack -min]
     puts [format "Hold round %d: %.1f ps to %.1f ps" $round $before $after]
     if {$after >= $hold_margin_ps || $after <= $before + 0.5} {
-      return
+      break
     }
     set before $after
+  }
+  block_hold_uncertainty 0
+}
+
+# Hold margin at the hardened blocks' inputs
+# Where the settings give it (block_hold_uncertainty_ps), the blocks' clock
+# pins take that hold uncertainty in place of the clock's while the flow
+# repairs or swaps for hold, so that their inputs get a wider margin than
+# the level's own registers. Sign-off reads the SDC alone.
+proc block_hold_uncertainty {on} {
+  global block_hold_uncertainty_ps synth_blackboxes
+  if {![info exists block_hold_uncertainty_ps] || ![info exists synth_blackboxes]} {
+    return
+  }
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] in $synth_blackboxes} {
+      lappend pins [get_pins [$inst getName]/clk]
+    }
+  }
+  if {![llength $pins]} {
+    error "block_hold_uncertainty: no block clock pin found"
+  }
+  if {$on} {
+    set_clock_uncertainty -hold $block_hold_uncertainty_ps $pins
+  } else {
+    unset_clock_uncertainty -hold $pins
   }
 }
 

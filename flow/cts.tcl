@@ -814,6 +814,194 @@ while {[llength $nets]} {
 }
 puts "Clock tree cells held firm: $firm"
 
+# Scan order along the tree
+# Stitched by location before the tree, a chain passes from one leaf to
+# another at almost every step, and the shift path from a register to the
+# next one's scan input then has its launch and capture clocks apart from
+# high in the tree, where the derates part them: on T29's tree, with the
+# hold buffers taken out, 5,678 endpoints missed hold at FF, 3,659 of them
+# scan inputs. Where the settings ask for it (scan_reorder_leaves), each
+# chain's own segment is traced from the last partition's scan output, its
+# registers are grouped by the net that clocks them, the groups are taken
+# in the order of their mean place in the chain, each group's registers in
+# their own order, and the scan inputs are connected again so. A chain keeps
+# its registers and its length, and so its inversion. Buffers that fed only
+# a scan input are removed. The stitching record is written again.
+proc scan_next {net} {
+  # The register whose scan input the net reaches, through buffers, or the
+  # scan output port's net
+  set front [list $net]
+  set seen {}
+  while {[llength $front]} {
+    set next {}
+    foreach n $front {
+      if {[llength [$n getBTerms]]} {
+        return [list port $n]
+      }
+      foreach term [$n getITerms] {
+        if {![$term isInputSignal]} continue
+        set inst [$term getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match SDFH* $master] && [[$term getMTerm] getName] eq "SI"} {
+          return [list flop $inst]
+        }
+        if {[regexp {^(BUF|INV)} $master] && ![dict exists $seen [$inst getName]]} {
+          dict set seen [$inst getName] 1
+          set out [$inst findITerm Y]
+          if {[$out getNet] ne "NULL"} {
+            lappend next [$out getNet]
+          }
+        }
+      }
+    }
+    set front $next
+  }
+  return {}
+}
+proc reorder_scan_by_leaf {record} {
+  global scan_chains scan_blocks
+  set block [ord::get_db_block]
+  set handle [open $record]
+  set old [split [read $handle] "\n"]
+  close $handle
+  set out [list "# Scan chains, written by flow/scan_stitch.py for [$block getName] and ordered along the clock tree by flow/cts.tcl"]
+  set moved 0
+  set removed 0
+  set transitions_before 0
+  set transitions_after 0
+  for {set k 0} {$k < $scan_chains} {incr k} {
+    set last [$block findInst [lindex $scan_blocks end]]
+    set start [[$last findITerm "scan_out\[$k\]"] getNet]
+    set flops {}
+    set net $start
+    while {1} {
+      set step [scan_next $net]
+      if {![llength $step]} {
+        error "scan reorder: chain $k breaks after [llength $flops] registers"
+      }
+      lassign $step kind object
+      if {$kind eq "port"} {
+        set end_net $object
+        break
+      }
+      lappend flops $object
+      set net [[$object findITerm QN] getNet]
+      if {[llength $flops] > 100000} {
+        error "scan reorder: chain $k does not end"
+      }
+    }
+    # The scan output port's net: its driver's input takes the last register
+    set port_buffer ""
+    foreach term [$end_net getITerms] {
+      if {[$term isOutputSignal]} {
+        set port_buffer [$term getInst]
+      }
+    }
+    # Groups by clock net, in the order of their mean place
+    set groups [dict create]
+    set index 0
+    set previous ""
+    foreach inst $flops {
+      set clock [[[$inst findITerm CLK] getNet] getName]
+      if {$clock ne $previous} {
+        incr transitions_before
+      }
+      set previous $clock
+      dict lappend groups $clock [list $index $inst]
+      incr index
+    }
+    set ranked {}
+    dict for {clock members} $groups {
+      set sum 0
+      foreach member $members {
+        incr sum [lindex $member 0]
+      }
+      lappend ranked [list [expr {double($sum) / [llength $members]}] $clock]
+    }
+    set order {}
+    foreach entry [lsort -real -index 0 $ranked] {
+      foreach member [dict get $groups [lindex $entry 1]] {
+        lappend order [lindex $member 1]
+      }
+    }
+    incr transitions_after [dict size $groups]
+    # Connect again: each scan input to the previous register's output
+    set feeders {}
+    set net $start
+    foreach inst $order {
+      set si [$inst findITerm SI]
+      set old_net [$si getNet]
+      if {$old_net ne $net} {
+        $si disconnect
+        $si connect $net
+        lappend feeders $old_net
+        incr moved
+      }
+      set net [[$inst findITerm QN] getNet]
+    }
+    if {$port_buffer ne "" && ![[$port_buffer getMaster] isBlock] && [regexp {^(BUF|INV)} [[$port_buffer getMaster] getName]]} {
+      set input [$port_buffer findITerm A]
+      if {[$input getNet] ne $net} {
+        lappend feeders [$input getNet]
+        $input disconnect
+        $input connect $net
+      }
+    } elseif {[llength [$end_net getITerms]] == 0} {
+      set bterm [lindex [$end_net getBTerms] 0]
+      $bterm disconnect
+      $bterm connect $net
+    } else {
+      error "scan reorder: scan_out\[$k\] is driven by an unexpected cell"
+    }
+    # Buffers left driving nothing
+    while {[llength $feeders]} {
+      set n [lindex $feeders 0]
+      set feeders [lrange $feeders 1 end]
+      if {[llength [$n getBTerms]]} continue
+      set loads 0
+      set driver ""
+      foreach term [$n getITerms] {
+        if {[$term isInputSignal]} {
+          incr loads
+        } elseif {[$term isOutputSignal]} {
+          set driver [$term getInst]
+        }
+      }
+      if {$loads || $driver eq ""} continue
+      if {![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} continue
+      set upstream [[$driver findITerm A] getNet]
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $n
+      incr removed
+      if {$upstream ne "NULL"} {
+        lappend feeders $upstream
+      }
+    }
+    # Record
+    set length 0
+    foreach line $old {
+      if {[regexp "^chain $k \\S+ \\S+ length (\\d+)" $line -> length]} break
+    }
+    if {!$length} {
+      error "scan reorder: chain $k not in $record"
+    }
+    lappend out "chain $k scan_in\[$k\] scan_out\[$k\] length $length inverting [expr {$length % 2}]"
+    foreach name $scan_blocks {
+      lappend out "  $name chain $k"
+    }
+    foreach inst $order {
+      lappend out "  [string map {\\ {}} [$inst getName]]"
+    }
+  }
+  set handle [open $record w]
+  puts $handle [join $out "\n"]
+  close $handle
+  puts "Scan reorder: $moved scan inputs moved, $removed buffers removed, clock changes along the chains $transitions_before before and $transitions_after after"
+}
+if {[info exists scan_reorder_leaves] && $scan_reorder_leaves} {
+  reorder_scan_by_leaf $build/scan_chains.txt
+}
+
 # Constraints against the built tree
 # The port budgets now count from the register nearest the mean arrival.
 set ::clock_tree_built 1

@@ -176,6 +176,11 @@ set clock_balance_tolerance_ps 10
 set clock_balance_step_ps 25
 set clock_balance_rounds 8
 set clock_balance_buffer BUFx4_ASAP7_75t_L
+# The chains' own segments are ordered along the tree once it is built
+# (flow/cts.tcl): on T29's tree, with its hold buffers taken out, the
+# endpoints that missed hold at FF fell from 5,678 to 2,535, the scan
+# inputs among them from 3,659 to 639.
+set scan_reorder_leaves 1
 # The tree builder's non-default rule (double spacing) on the root alone,
 # and on the partitions' long branches (block_branch_ndr, flow/cts.tcl)
 set clock_ndr root_only
@@ -238,9 +243,13 @@ set clock_displacement {1500 300}
 # Flat timing reads hold at the partitions' inputs about 30 ps worse than
 # the views do (T22: the 5% derate on the partition's own clock path, which
 # the views do not carry, about 20 ps, and the clock pin's slew about 10),
-# so the top repairs hold with a margin of 15 ps where 5 ps covers the
-# flow's own error against sign-off.
-set hold_margin_ps 15
+# so the partitions' inputs get 10 ps of margin more than the 5 ps that
+# covers the flow's own error against sign-off: their clock pins take a
+# hold uncertainty of 18 ps, the SDC's 8 ps and those 10, while the flow
+# repairs and swaps for hold (flow/common.tcl). A margin of 15 ps on every
+# endpoint put 10,104 of them under it on T29's tree, 22,679 hold buffers.
+set hold_margin_ps 5
+set block_hold_uncertainty_ps 18
 set hold_displacement {1500 300}
 # Slew rounds on the scan_en tree after the tree (flow/cts.tcl), with a
 # margin in percent: on T22's clock-tree database two rounds added 288
@@ -295,10 +304,11 @@ set route_iterations 5
 # repaired the top after routing. The ECO measures the taps again on the
 # extracted wires and moves their pads, repairs slew, setup and hold on
 # those wires, and routes every net again: globally as in the global-route
-# stage, then in six detailed passes.
+# stage, then in six detailed passes. Its hold margin is the level's, the
+# partitions' inputs again with their wider one (block_hold_uncertainty_ps).
 set eco_tap_correction 1
 set eco_setup_margin_ps 5
-set eco_hold_margin_ps 15
+set eco_hold_margin_ps 5
 set eco_reroute full
 set eco_route_iterations 5
 # The threshold-swap stage moves the drivers of slow pins to SLVT

@@ -140,6 +140,7 @@ proc hold_slack {} {
 }
 
 set before [figures]
+block_hold_uncertainty 1
 puts "Before: $before"
 set masters {}
 foreach inst [$block getInsts] {
@@ -755,6 +756,7 @@ if {[info exists vt_slew_passes]} {
 }
 incr swapped $slew_swaps
 
+block_hold_uncertainty 0
 set after [figures]
 puts "After: $after"
 set summary [open $reports/5_4_vt_summary.txt w]
