@@ -132,9 +132,15 @@ proc block_hold_uncertainty {on} {
     return
   }
   set pins {}
+  # The global route runs on a copy of the block's master under a name of
+  # its own (flow/global_route.tcl), so masters count by their prefix.
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] getName] in $synth_blackboxes} {
-      lappend pins [get_pins [$inst getName]/clk]
+    set master [$inst getMaster]
+    if {![$master isBlock]} continue
+    foreach name $synth_blackboxes {
+      if {[string match ${name}* [$master getName]]} {
+        lappend pins [get_pins [$inst getName]/clk]
+      }
     }
   }
   if {![llength $pins]} {

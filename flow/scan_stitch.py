@@ -69,6 +69,14 @@ def connect_output(bterm_name, net):
         return
     bterm.disconnect()
     bterm.connect(net)
+    # A net left with the port's name would be the port itself in the
+    # netlist written from the layout (at the top, partition 0's scan_out
+    # joined scan_out there, past the top's own segment).
+    if old is not None and old.getName() == bterm_name and (old.getITerms() or old.getBTerms()):
+        name = re.sub(r"\W", "_", bterm_name).strip("_") + "_inner"
+        if block.findNet(name) is not None:
+            raise SystemExit(f"net {name} exists already")
+        old.rename(name)
     sweep(old)
 
 
