@@ -859,7 +859,7 @@ proc scan_next {net} {
   return {}
 }
 proc reorder_scan_by_leaf {record} {
-  global scan_chains scan_blocks
+  global scan_chains scan_blocks scan_reorder_window
   set block [ord::get_db_block]
   set handle [open $record]
   set old [split [read $handle] "\n"]
@@ -897,8 +897,12 @@ proc reorder_scan_by_leaf {record} {
         set port_buffer [$term getInst]
       }
     }
-    # Groups by clock net, in the order of their mean place
-    set groups [dict create]
+    # Groups by clock net, in the order of their mean place. A clock net's
+    # registers that lie further apart along the chain than
+    # scan_reorder_window places form groups of their own, since the chain
+    # passes a leaf more than once (down the strip's west half and back up
+    # its east half) and one group would join the two passes by a long wire.
+    set by_clock [dict create]
     set index 0
     set previous ""
     foreach inst $flops {
@@ -907,8 +911,20 @@ proc reorder_scan_by_leaf {record} {
         incr transitions_before
       }
       set previous $clock
-      dict lappend groups $clock [list $index $inst]
+      dict lappend by_clock $clock [list $index $inst]
       incr index
+    }
+    set groups [dict create]
+    dict for {clock members} $by_clock {
+      set part 0
+      set last -Inf
+      foreach member $members {
+        if {[lindex $member 0] - $last > $scan_reorder_window} {
+          incr part
+        }
+        set last [lindex $member 0]
+        dict lappend groups "$clock $part" $member
+      }
     }
     set ranked {}
     dict for {clock members} $groups {

@@ -181,6 +181,10 @@ set clock_balance_buffer BUFx4_ASAP7_75t_L
 # endpoints that missed hold at FF fell from 5,678 to 2,535, the scan
 # inputs among them from 3,659 to 639.
 set scan_reorder_leaves 1
+# A leaf's registers more than this many places apart along a chain stay in
+# groups of their own: joined, they gave T30 571 pins over the slew limit,
+# scan inputs up to 1.7 ns, on wires between the chain's two passes.
+set scan_reorder_window 40
 # The tree builder's non-default rule (double spacing) on the root alone,
 # and on the partitions' long branches (block_branch_ndr, flow/cts.tcl)
 set clock_ndr root_only
