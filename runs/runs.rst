@@ -733,6 +733,44 @@ views and is an estimate.
      - 33,079, 13,599 (14 threads, 2 hours 9 minutes, beside P21; T27:
        21,923, 4,656)
      - 36,047 cells at synthesis; 102 clock gates
+   * - T29
+     - ``3ace290``
+     - top
+     - tree stage of ``cd78bba`` (register groups balanced) on T28's
+       placement with P21's final views; global route stopped in its
+       repair
+     - +1.4 after the tree
+     - 0 after the tree
+     - +9.9 after the tree, 22,679 hold buffers (T28: 29,333)
+     - overflow passes, not read
+     - not run
+     - 2,600 balance buffers; group means 865.9 to 899.3 ps at SS (T28:
+       579 to 894)
+   * - T30
+     - ``3ace290``
+     - top
+     - tree stage of ``5bb1107`` (chains ordered along the tree, hold
+       margin 5 ps and 18 ps of hold uncertainty at the partitions' clock
+       pins) on T28's placement; global route stopped on a fault of that
+       commit
+     - +1.6 after the tree
+     - 0 after the tree
+     - +2.6 after the tree, 8,347 hold buffers
+     - not run
+     - not run
+     - 571 pins over the slew limit at SS after the tree
+   * - T31
+     - ``3ace290``
+     - top
+     - flow of ``5024f9b`` from global placement on P21's final views,
+       8 threads a stage to global route; detailed route on 14
+     - +1.5 after the tree, −3.2 at global route (1 endpoint)
+     - −3.2 at global route
+     - +4.0 after the tree, −11.3 (FF) at global route; 10,126 hold
+       buffers
+     - 0
+     - see ``top_route.rst``
+     - 2,600 balance buffers; scan shift passes on the tree's netlist
 
 The flow scripts of these runs are those of ``c3d8a0d``, apart from comment
 wording and the top's grid and macro scripts, which changed after T1. P3 was

@@ -528,8 +528,15 @@ the final routes, and hold −81.0 ps on 1,607 endpoints before 902 hold
 buffers and −32.8 ps at FF on the final routes. The detailed route, on the early
 views, whose LEF equals the final partition's, read 33,079 and 13,599
 violations after its first two passes (T27: 21,923 and 4,656) and was
-stopped in its third by the end of the session, so where the extra
-violations lie has not been read.
+stopped in its third by the end of the session. Its first pass's
+violations lay mostly in two spots: 7,349 of 11,120 read from the report
+in the south cap's west end (x 20 to 40 um, y 30 to 70 um, where cells
+covered 84% of the area against 24% over the whole cap) and 3,601 in the
+north cap (87% in its densest spot). Of the 1,836 hold buffers in the
+first spot, 1,532 fed the link unit's scan inputs: T28 had 31,575 hold
+buffers in all, 12,902 of them on chains that end at scan inputs and
+16,000 or so on paths into the gated registers, which the section below
+traces to the tree.
 
 Two drafts that aimed to cancel the gates' 123 ps ran on the same
 placement and were not kept:
@@ -547,3 +554,74 @@ placement and were not kept:
   setup read −35.0 ps after the repair and hold −107.7 ps, and the
   legalization after the hold repair moved cells by 259,453 um in all
   (+22% wirelength), leaving setup at −306.4 ps.
+
+T29 to T31: register groups balanced and chains ordered along the tree
+----------------------------------------------------------------------
+
+On T28's tree at SS, each gate's registers arrived within 17 ps of each
+other, but the means of the 400 register groups (a gate's registers, or an
+ungated leaf's) spread from 579 to 894 ps: ungated leaves at 579 to 772 ps,
+the gates' at 604 to 894 ps. The tree stage of ``cd78bba`` gives each group
+whose mean lies more than 10 ps before the registers' 90th percentile
+arrival buffers in series ahead of it (BUFx4, planned at 25 ps each,
+measured again each round). T29 ran it on T28's placement with P21's final
+views, 8 threads: 2,600 buffers in three rounds and one after legalization,
+group means 865.9 to 899.3 ps against a target of 875.1 ps, mean arrival
+853.5 ps at SS and 554.3 ps at FF. The stage took 28 minutes (T28: 2 hours)
+and ended at setup +1.4 ps and hold +9.9 ps, but with 22,679 hold buffers
+(T28: 29,333).
+
+With those hold buffers taken out of T29's database, 5,678 endpoints
+missed hold at FF with no margin at all: 3,659 scan inputs, about 1,700
+data inputs and 239 partition pins. A typical scan path ran between two
+neighbouring entries of the broadcast FIFO behind two gates whose pins
+hang on two leaves that part at the tree's third level, about 270 ps from
+the root at FF; the derates on the 250 ps or so that the two clocks do not
+share, and the leaves' own difference, left the path at −12.0 ps after
+34.5 ps of common-path credit. Stitched by place before the tree, the
+chains changed clock net at 7,576 of their steps.
+
+``5bb1107`` orders each chain's own segment along the built tree: the
+segment is traced from partition 0's scan output, its registers grouped
+by the net that clocks them, groups in the order of their mean place, and
+the scan inputs connected again. On T29's database without its hold
+buffers, that left 2,535 endpoints under 0 ps at FF (639 scan inputs) and
+1,721 clock changes. The same commit takes the hold margin down to 5 ps:
+the 15 ps had been set for the partitions' inputs, whose views lack the
+partition's own clock derate, and on every endpoint it put 10,104 of them
+under the margin on T29's tree. The partitions' clock pins now take an
+18 ps hold uncertainty (the SDC's 8 ps and those 10) while the flow repairs
+and swaps for hold, which added exactly 10 ps to a partition pin's hold
+requirement in a trial.
+
+T30 ran that commit's tree stage on T28's placement, 7 threads: 8,347 hold
+buffers, setup +1.6 ps and hold +2.6 ps, and 571 pins over the slew limit
+at SS, scan inputs up to 1.7 ns, where one group per leaf had joined the
+chain's two passes past the leaf (down the strip's west half and back up
+its east half). Its global route stopped at once: the partitions run
+there as released copies of their master (``qeq_partition_released``),
+which the hold-uncertainty step did not match. The scan shift check on a
+netlist written from T30's tree measured 4,996 to 5,000 cycles on every
+chain, the partitions' segments alone: partition 0's scan output net had
+kept the name ``scan_out[k]`` when the stitching moved the port to the end
+of the top's segment, and the netlist joined the two. Both faults are
+mended in ``70dcf8a`` (the stitching renames such a net
+``scan_out_k_inner``). ``5024f9b`` cuts a leaf's registers into groups of
+their own where they lie more than 40 places apart along a chain; on
+T29's database without its hold buffers that read 346 pins over the slew
+limit, 2,414 clock changes and 3,147 endpoints under 0 ps at FF (1,177
+scan inputs).
+
+T31 ran the flow of ``5024f9b`` from global placement (its placement is
+T28's to the cell), 8 threads a stage. Its tree stage took 23 minutes:
+2,600 balance buffers as in T29, 7,806 scan inputs moved and 29 buffers
+removed (2,414 clock changes along the chains), 4,411 endpoints under the
+margin before the hold repair and 9,625 hold buffers after it, setup
++1.5 ps, hold +4.0 ps and 281 pins over the slew limit at SS. The scan
+shift check (``scripts/scan_shift.py --odb``) passes on a netlist written
+from that database, every chain at its recorded length. Global route then
+had no overflow, 1,275,422 um of wire (T28: 1,311,564 um), setup −3.2 ps
+(one endpoint) and hold −11.3 ps at FF after its repair, with 10,126 hold
+buffers in all (T28: 31,575). Where T28's first detailed pass had found
+most violations, cells now cover 74% of the area in the south cap's spot
+(T28: 84%) and 71% in the north cap's (87%).
