@@ -604,9 +604,19 @@ the four partition clock pins hang on the root net, since a partition's own
 registers sit a whole tree (about 360 ps at SS) below its pin.
 
 At the top the tree builder takes each clock gate's pin as a leaf beside
-the ungated registers, so a gate's flip-flops arrive the gate's delay and
-its subtree's later than the ungated registers (about 120 ps at SS). The
-repair after the tree takes the paths that this skew shortens or lengthens.
+the ungated registers, so a gate's flip-flops would arrive the gate's delay
+and its subtree's later than the ungated registers. Once the tree stands,
+the registers are grouped by the gate above them or, where there is none,
+by their leaf, and each group whose mean arrival lies more than 10 ps
+before the registers' 90th percentile arrival at SS gets buffers in series
+ahead of it (ahead of the gate's clock pin, or between the leaf and its
+registers), so that the groups' means lie within about 35 ps of each other
+at SS. The top's own segment of each scan chain is then ordered along the
+tree: its registers are grouped by the net that clocks them (a leaf's
+registers more than 40 places apart along the chain forming groups of
+their own), so that a shift path mostly launches and captures on one leaf.
+Hold is repaired with 5 ps of margin, and 15 ps at the partitions' inputs,
+whose views do not carry the partition's own clock derate.
 
 Floorplan
 ---------
