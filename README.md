@@ -63,13 +63,21 @@ checks pass on T28's placed netlist (6 of 6 items each, with `scan_en` at
 0), where they had flagged the rewired `scan_in` pins of partition 3 on
 every earlier layout; the final netlist has not been checked yet.
 
-The top is being laid out again as run T28 (RTL `3ace290`, flow of
-`01f4b0d`), which has passed global routing with no overflow on the
-partition's early views and was stopped in its detailed route
-(`runs/top_clock_tree.rst`). The figures of T27 below are those of
-the last routed top, with the RTL of `ac7bf81`, no clock gates at the top
-and the earlier scan order; they describe that layout, not the present
-design.
+The top is being laid out again as run T31 (RTL `3ace290`, flow of
+`5024f9b`, on P21's final views), which has passed global routing with no
+overflow and is in its detailed route (`runs/top_clock_tree.rst`). The
+clock tree stage now balances the register groups that the top's clock
+gates create: each gate's registers, or an ungated leaf's, short of the
+registers' 90th percentile arrival get buffers ahead of them (group means
+865.9 to 899.3 ps at SS on T31, against 579 to 894 ps on T28). Each scan
+chain's own segment is then ordered along the built tree, and hold is
+repaired with 5 ps of margin, 15 ps at the partitions' inputs. T31 reached
+global route with 10,126 hold buffers (T28: 31,575, whose crowding in the
+south cap held most of T28's routing violations), setup −3.2 ps on one
+endpoint and hold −11.3 ps at FF, and the scan shift check passes on a
+netlist written from its tree. The figures of T27 below are those of the
+last routed top, with the RTL of `ac7bf81`, no clock gates at the top and
+the earlier scan order; they describe that layout, not the present design.
 
 T27, not signed off (`runs/top_eco.rst`),
 ran the top from the floorplan with the flow of `f291940`: the top
