@@ -295,10 +295,13 @@ set route_clock_ndr 1
 # with GRT-0232 (congestion too high).
 set route_repair 1
 set route_repair_reroute full
-# Six detailed-route passes. The first two left 25,033 and 9,075
-# violations on T20's guides; T22's four passes left 20,674, 5,559, 5,156
-# and 654, the last pass taking 7 minutes of the stage's 91.
-set route_iterations 5
+# Two detailed-route passes. The ECO stage routes every net again from no
+# wires (eco_reroute full), so this route serves only its extraction, and
+# the wires stand after two passes: T31's took 50 minutes for the first
+# (19,845 violations) and 84 for the second (4,490) on 14 threads, and the
+# six that the stage ran before (T27: 21,923, 4,656, 3,915, 426, 181 and
+# 112) cleared violations that the ECO's route draws again.
+set route_iterations 1
 
 # ECO on the routed database (flow/eco.tcl)
 # T24 reached sign-off with setup met, but hold missed by up to 126 ps at

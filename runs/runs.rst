@@ -867,4 +867,12 @@ synthesis, 7 threads a stage up to global route and 14 for the detailed
 route, beside P21; its tree stage ran first with the builder's defaults
 and was stopped in its repair, and two drafts of the tree stage ran on its
 placement in sessions of their own (``top_clock_tree.rst``). The picture
-``damselfly_qeq_routed.png`` is now T27's.
+``damselfly_qeq_routed.png`` is now T27's. T29 ran the tree stage of ``cd78bba``
+on T28's placement with P21's final views, 8 threads, and was stopped in
+its global route; T30 ran the tree stage of ``5bb1107`` on the same
+placement, 7 threads, and its global route stopped on that commit's fault.
+T31 ran the flow of ``5024f9b`` from global placement, 8 threads a stage
+to global route and 14 for the detailed route, which was stopped after its
+second pass by the end of the session (``top_route.rst``). The picture
+``damselfly_qeq_placed.png`` is now T31's global-route database, its cells
+after the tree's and the route's repair.

@@ -600,3 +600,20 @@ Hold is now short of the lead that the tree's pads should have given, and
 no threshold swap can give it back: the next tree needs the pads' delay
 from routed wires, or an estimate of the register tree that matches
 extraction. T22's final stage and GDS took under a minute each.
+
+T31: detailed route with the balanced tree
+------------------------------------------
+
+T31 (flow of ``5024f9b``, RTL ``3ace290``, P21's final views) routed its
+global-route database in detail on 14 threads. Its first two passes left
+19,845 and 4,490 violations (T28: 33,079 and 13,599; T27: 21,923 and
+4,656) and took 48 and 84 minutes. Of the 3,476 that the second pass's
+report places, 2,045 lie in the north cap, 1,400 or so of them along its
+north edge at x 60 to 140 um (y 880 to 900 um), where the ``reduce_in``
+and ``reduce_out`` pins stand and where T27's last markers were; 1,303 lie
+in the south cap's west end (x 20 to 100 um, y 20 to 90 um), where T28's
+first pass had found 7,349 alone; 128 lie in the channels and 8 over the
+partitions. The legality stand-in (``scripts/legal_placement.py``) passes
+on T31's global-route database, and sign-off's legal item, run again on
+its placed database with sign-off 1.6d, stops with the same range error
+(index 3305 against 671).
