@@ -297,7 +297,7 @@ set route_repair 1
 set route_repair_reroute full
 # Two detailed-route passes. The ECO stage routes every net again from no
 # wires (eco_reroute full), so this route serves only its extraction, and
-# the wires stand after two passes: T31's took 50 minutes for the first
+# the wires stand after two passes: T31's took 48 minutes for the first
 # (19,845 violations) and 84 for the second (4,490) on 14 threads, and the
 # six that the stage ran before (T27: 21,923, 4,656, 3,915, 426, 181 and
 # 112) cleared violations that the ECO's route draws again.
