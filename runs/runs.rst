@@ -769,7 +769,7 @@ views and is an estimate.
      - +4.0 after the tree, −11.3 (FF) at global route; 10,126 hold
        buffers
      - 0
-     - see ``top_route.rst``
+     - 19,845, 4,490, 3,863 (stopped in the fourth pass)
      - 2,600 balance buffers; scan shift passes on the tree's netlist
 
 The flow scripts of these runs are those of ``c3d8a0d``, apart from comment
@@ -872,7 +872,7 @@ on T28's placement with P21's final views, 8 threads, and was stopped in
 its global route; T30 ran the tree stage of ``5bb1107`` on the same
 placement, 7 threads, and its global route stopped on that commit's fault.
 T31 ran the flow of ``5024f9b`` from global placement, 8 threads a stage
-to global route and 14 for the detailed route, which was stopped after its
-second pass by the end of the session (``top_route.rst``). The picture
+to global route and 14 for the detailed route, which was stopped in its
+fourth pass by the end of the session (``top_route.rst``). The picture
 ``damselfly_qeq_placed.png`` is now T31's global-route database, its cells
 after the tree's and the route's repair.

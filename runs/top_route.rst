@@ -605,9 +605,11 @@ T31: detailed route with the balanced tree
 ------------------------------------------
 
 T31 (flow of ``5024f9b``, RTL ``3ace290``, P21's final views) routed its
-global-route database in detail on 14 threads. Its first two passes left
-19,845 and 4,490 violations (T28: 33,079 and 13,599; T27: 21,923 and
-4,656) and took 48 and 84 minutes. Of the 3,476 that the second pass's
+global-route database in detail on 14 threads. Its first three passes left
+19,845, 4,490 and 3,863 violations (T28: 33,079 and 13,599; T27: 21,923,
+4,656 and 3,915) and took 48, 84 and 50 minutes; the stage, set to six
+passes, was stopped in its fourth by the end of the session, so no routed
+database was saved. Of the 3,476 that the second pass's
 report places, 2,045 lie in the north cap, 1,400 or so of them along its
 north edge at x 60 to 140 um (y 880 to 900 um), where the ``reduce_in``
 and ``reduce_out`` pins stand and where T27's last markers were; 1,303 lie
