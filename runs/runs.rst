@@ -763,14 +763,21 @@ views and is an estimate.
      - ``3ace290``
      - top
      - flow of ``5024f9b`` from global placement on P21's final views,
-       8 threads a stage to global route; detailed route on 14
-     - +1.5 after the tree, −3.2 at global route (1 endpoint)
-     - −3.2 at global route
+       8 threads a stage to global route; detailed route on 14, stopped;
+       again with the two-pass stage of ``90378c5``, then the ECO stage;
+       the ECO's route stopped in its fourth pass
+     - +1.5 after the tree, −3.2 at global route (1 endpoint), −37.5
+       routed (ECO's extraction), +1.2 after the ECO (its estimate)
+     - −3.2 at global route, −97.8 routed
      - +4.0 after the tree, −11.3 (FF) at global route; 10,126 hold
-       buffers
+       buffers; −39.8 routed, +5.0 after the ECO (its estimate)
      - 0
-     - 19,845, 4,490, 3,863 (stopped in the fourth pass)
-     - 2,600 balance buffers; scan shift passes on the tree's netlist
+     - 19,845, 4,490, 3,863 (stopped in the fourth pass); again 19,845,
+       4,490; the ECO's route 19,988, 4,673, 4,046 (stopped in its
+       fourth)
+     - 2,600 balance buffers; scan shift passes on the tree's netlist;
+       6,832 cells added by the ECO; equiv, rtl, scan shift and
+       four-state pass on the ECO's netlist before its route
 
 The flow scripts of these runs are those of ``c3d8a0d``, apart from comment
 wording and the top's grid and macro scripts, which changed after T1. P3 was
@@ -873,6 +880,9 @@ its global route; T30 ran the tree stage of ``5bb1107`` on the same
 placement, 7 threads, and its global route stopped on that commit's fault.
 T31 ran the flow of ``5024f9b`` from global placement, 8 threads a stage
 to global route and 14 for the detailed route, which was stopped in its
-fourth pass by the end of the session (``top_route.rst``). The picture
+fourth pass by the end of the session (``top_route.rst``); it then ran
+that stage again with the two-pass setting of ``90378c5`` on 14 threads,
+and the ECO stage, whose route was stopped in its fourth pass when the
+machine's runs ended (``top_eco.rst``). The picture
 ``damselfly_qeq_placed.png`` is now T31's global-route database, its cells
 after the tree's and the route's repair.

@@ -636,3 +636,46 @@ The whole trunk under the tree's rule took the hold loss of the ECO's
 second route from 76 ps (T25e: +15.0 to -60.9 ps at FF) to 43 ps (+15.0
 to -28.2 ps). The misses left are small enough for a last ECO on the
 routed database.
+
+T31: detailed route of two passes, the ECO stage, and the ECO's route
+---------------------------------------------------------------------
+
+With the flow of ``90378c5`` the top's detailed-route stage stops after
+two passes, since the ECO stage routes every net again and needs only
+wires close enough to extract. T31 (RTL ``3ace290``, P21's final views)
+ran that stage again from its global-route database on 14 threads: 19,845
+and 4,490 violations after the two passes, as before, in 2 hours
+6 minutes. The ECO stage (``flow/eco.tcl``, 14 threads, 12 minutes) read
+on the routed extraction, before and after its repair:
+
+.. code-block:: text
+
+                              before                  after (the ECO's own estimate)
+   slew pins over at SS       1,346                   150
+   setup at SS                -37.5 ps (TNS -97.8)    +1.2 ps
+   hold                       -39.8 ps (TNS -5,547.4) +5.0 ps
+   partition clock pins       629.2 / 621.3 / 651.0 / 607.7 ps
+     (partitions 0 to 3)      -> 552.0 / 545.6 / 576.1 / 558.3 ps
+                              (targets 563.0 / 558.0 / 570.9 / 575.8 ps)
+
+The macro clock taps kept the history bank's pads and gave each ingress
+bank one more; the partitions' taps lost two pads each on partitions 0 to
+2 and one on partition 3. Slew repair added 1,265 buffers on 1,835 nets,
+setup repair took its 10 failing endpoints from -30.9 ps to +5.1 ps (the
+worst in the reduction unit's ``low_sum``), and hold repair added 143
+buffers and resized 20 cells; in all 6,832 cells added, 14 resized and 11
+removed, on 11,848 nets.
+
+Sign-off's equivalence and RTL checks, run alone on the ECO's netlist
+before its route (``--only equiv,rtl``, own ``--out``), pass 6 of 6 items
+each (39 s and 97 s, with ``scan_en`` at 0). On the same database the
+scan-shift script passes 8 of 8 chains (6,309 to 6,314 cells, no SRAM
+enabled in 6,514 shift cycles) and the four-state simulation, on a netlist
+written from it with P21's final partition netlist, passes 28 of 28.
+
+The ECO's route of every net (six passes, 14 threads) read 19,988, 4,673
+and 4,046 violations after its first three passes (T27's ECO route:
+22,352, 4,896 and 4,369), about 70 minutes a pass, and was stopped in its
+fourth when the machine's runs ended; no routed ECO database was saved,
+so the threshold-swap and final stages, the final netlist's checks and
+sign-off did not run on T31.
