@@ -63,11 +63,19 @@ checks pass on T28's placed netlist (6 of 6 items each, with `scan_en` at
 0), where they had flagged the rewired `scan_in` pins of partition 3 on
 every earlier layout; the final netlist has not been checked yet.
 
-The top is being laid out again as run T31 (RTL `3ace290`, flow of
-`5024f9b`, on P21's final views), which has passed global routing with no
-overflow and was stopped in its detailed route after three passes
-(`runs/top_clock_tree.rst`, `runs/top_route.rst`). The
-clock tree stage now balances the register groups that the top's clock
+Run T31 (RTL `3ace290`, flow of `90378c5`, on P21's final views) laid
+out the top to global routing with no overflow, routed it in the
+detailed-route stage's two passes and ran the ECO stage, which by its own
+estimate left setup +1.2 ps and hold +5.0 ps (`runs/top_clock_tree.rst`,
+`runs/top_route.rst`, `runs/top_eco.rst`). On the ECO's netlist, before
+its route, sign-off's equivalence and RTL checks pass 6 of 6 items each
+(`scan_en` at 0), the scan-shift script passes 8 of 8 chains and the
+four-state simulation 28 of 28. The ECO's route of every net was stopped
+in its fourth pass when the machine's runs ended, so T31 has no final
+layout, and the final netlist of the present design has had none of
+sign-off's checks. Run T32 lays out both levels again from synthesis with
+the same RTL and flow on a new machine. The
+clock tree stage balances the register groups that the top's clock
 gates create: each gate's registers, or an ungated leaf's, short of the
 registers' 90th percentile arrival get buffers ahead of them (group means
 865.9 to 899.3 ps at SS on T31, against 579 to 894 ps on T28). Each scan
@@ -149,7 +157,7 @@ passes), M1 to M6 without vias; the partitions show as their abstracts.
 | scan shift through every chain, partition | all chains, no SRAM enabled | 8 of 8 chains, 1,249 to 1,250 cells each; no SRAM enabled in 1,450 shift cycles | `scripts/scan_shift.py`, run P20v |
 | four-state reset, partition | no control output unknown | 4 passed, 0 failed | `scripts/four_state_reset.py --netlist`, run P20v |
 | flat timing, both levels | 0, and each crossing path within its budget | T27: setup −3.9 ps, hold −1.6 ps at SS and −21.7 ps at FF; crossing paths over budget on 5 of 16 edges for setup at SS (the north outputs of partitions 0 to 2 with 83 to 136 paths, one path each on partition 1's south outputs and partition 3's north inputs), partition 0's south inputs for hold at SS and its north and south inputs at FF (open); T25p: −37.0 ps, −31.1 ps, −55.0 ps; T24: −68.5 ps, −122.1 ps, −136.7 ps | `scripts/flat_timing.py` on T27's, T25p's and P20v's sign-off parasitics, `runs/top_eco.rst` |
-| top detailed route | 0 violations | T31: 19,845, 4,490 and 3,863 after its first three passes, stopped in its fourth (T28: 33,079 and 13,599, stopped in its third; T27: 21,923 and 4,656 there); T27: 64 after the ECO stage's six passes (1 hour 50 minutes on 14 threads; 112 after the detailed-route stage's six); T25e: 312; T26 (seven-cut stacks): 506 before its ECO; T24: 418 (open) | runs T31 (flow `5024f9b`), T28 (flow `01f4b0d`), T27 (flow `f291940`, ECO of `e81054a`), T25e (`f6ab861`), T26 (`c6d0c11`), T24 (`8319435`), `runs/top_eco.rst` |
+| top detailed route | 0 violations | T31: 19,845 and 4,490 after the detailed-route stage's two passes, the ECO's route 19,988, 4,673 and 4,046 after three of its six, stopped (T28: 33,079 and 13,599; T27: 21,923 and 4,656 after two); T27: 64 after the ECO stage's six passes (1 hour 50 minutes on 14 threads; 112 after the detailed-route stage's six); T25e: 312; T26 (seven-cut stacks): 506 before its ECO; T24: 418 (open) | runs T31 (flow `90378c5`), T28 (flow `01f4b0d`), T27 (flow `f291940`, ECO of `e81054a`), T25e (`f6ab861`), T26 (`c6d0c11`), T24 (`8319435`), `runs/top_eco.rst` |
 | top sign-off, both modes | SIGNOFF PASS | no verdict: the layout, timing and logic groups (T27: SIGNOFF PARTIAL, 11 groups pass; open on slack, routing (72 markers), electrical (slew), clocks (port skew 85.8 ps, clock-pin slew on 3 pins), size; equiv, rtl and placement are 'tool:' rows), drc (T27: every item passes) and lvs (T27: 12 shorts at routing markers), each run on its own (open) | `signoff run --only layout,timing,logic -j 8` on run T27 (60 minutes beside drc and lvs), `--only drc -j 5` (52 minutes), `--only lvs -j 2` (588 s), `runs/top_eco.rst` |
 | top signed-off timing | 0 | T27: setup −1.1 ps at SS (3 endpoints), hold −1.6 ps at SS (1), −15.0 ps at TT (16), −21.7 ps at FF (83) (open); T25p: setup met (+3.7 ps), hold −31.1 ps, −47.1 ps, −55.0 ps; T24: setup met, hold −102.3 ps, −115.0 ps, −126.5 ps | `signoff run --only layout,timing,logic`, runs T27, T25p and T24, `runs/top_eco.rst` |
 | top static IR drop | 2.0% per rail (the top's share of 3%) | T27: 1.99% VDD at tap_pad_17 in the north cap (passes, 0.007 points under), 1.53% VSS at sram_clkbuf_3; T25p: 1.46% VDD at wire6525, 1.53% VSS at gain3540; T24e: 2.40% and 2.56%, beside rows of the tree's long-wire buffers side by side in the south cap (estimate: SRAM powers as specified) | `signoff run` on runs T27, T25p and T24e, `runs/top_eco.rst` |
@@ -158,15 +166,13 @@ passes), M1 to M6 without vias; the partitions show as their abstracts.
 
 Open items, each in `signoff/pending` where sign-off judges it:
 
-- The top's layout with the present RTL and flow (run T28) has passed
-  global routing; its detailed route read 33,079 and 13,599 violations
-  after two passes (T27: 21,923 and 4,656) and was stopped, and it has
-  not been signed off. Every figure of
-  the top's timing, routing, slew, port skew and LVS below is T27's.
-- The top's clock gates: the tree builder takes their pins as leaves
-  beside the ungated registers, so the gated flip-flops arrive about
-  120 ps after the ungated ones at SS and the repair after the tree takes
-  the difference (`runs/top_clock_tree.rst`).
+- The top's layout with the present RTL and flow has no final database:
+  T31 reached the ECO stage and its route was stopped (19,988, 4,673 and
+  4,046 violations after three of six passes), and T32 is being built.
+  The final netlist's equivalence, RTL and gate-level simulation checks,
+  and the rest of the top's sign-off, have not run on the present design.
+  Every figure of the top's timing, routing, slew, port skew and LVS
+  below is T27's.
 - The top's timing (`runs/top_eco.rst`): on T27, setup −1.1 ps at SS on
   3 endpoints (the reduction unit's carries into its `reduce_out`
   registers) and hold −1.6 ps at SS, −15.0 ps at TT and −21.7 ps at FF (83
