@@ -211,11 +211,13 @@ Open items, each in `signoff/pending` where sign-off judges it:
   Sign-off's placement check runs OpenROAD's `check_placement` for its
   legal item, which stops with a range error on the top's fence regions,
   as it does in the flow (without the regions, on a scratch copy, it runs
-  clean); that item alone is pending as a tool fault, and the check's own
-  placed, inside and taps items pass on T28's placed database.
+  clean; tried again with sign-off 1.6d on T32's placed database, it
+  stops the same way); that item alone is pending as a tool fault, and
+  the check's own placed, inside and taps items pass on T28's and T32's
+  placed databases.
   `scripts/legal_placement.py` stands in for the legal item: every
   instance is placed, and every cell stands on a row, on a site, without
-  overlap (T28's placed database passes; it fails on an instance marked
+  overlap (T28's and T32's placed databases pass; it fails on an instance marked
   unplaced and on a cell moved by a tenth of a site). It leaves padding,
   edge spacing, rail alignment and fence membership unchecked.
 - The planned sizes in the specification follow the synthesized design
