@@ -384,3 +384,30 @@ the final database. With the GDS streamed (``make partition-final``),
 chains, no SRAM enabled in 1,450 shift cycles), the four-state reset run
 (4 passed, 0 failed) and ``scripts/targets.py`` (SLVT 1.8%, 1,169 of
 65,280 cells) pass on its final netlist.
+
+P22: the partition rebuilt again
+--------------------------------
+
+P22 is the partition rebuilt from synthesis on another new machine with
+the flow of ``90378c5``, 8
+threads a stage, beside the top's T32, in 3 hours 42 minutes to its three
+views and GDS. It does not repeat P21 cell for cell: the detailed route
+leaves 16,530, 2,301 and 1,330 violations after its three passes, the ECO
+stage's route 16,726, 2,289, 1,362, 74, 9, 9 and 0, and the threshold-swap
+stage takes setup from -11.2 ps to +11.2 ps at SS with 27 swaps, 5 of them
+undone. Its early LEF, written from its clock-tree database, equals the
+final one. ``signoff run`` in both modes (own ``--out``, 7 threads, RTL
+and bench of ``3ace290``, 21 minutes 49 seconds):
+
+.. code-block:: text
+
+   PASS   slack       setup +11.2 ps at SS, hold +3.2 ps at FF
+   PASS   power (57.5 mW), ir (0.65%), drc, lvs (7 of 7), bench, coverage,
+          gatesim, equiv, rtl, mutants and the rest: 28 passed
+   N/A    frozen, antenna, rebuilt, levels, goals, faults
+   SIGNOFF PASS qeq_partition
+
+The scan shift (8 of 8 chains, 1,249 to 1,250 cells each, no SRAM enabled
+in 1,450 shift cycles), the four-state reset run (4 passed, 0 failed) and
+``scripts/targets.py`` (utilization 53.0% at the floorplan, SLVT 1.8%,
+1,200 of 65,214 cells) pass on its final netlist.

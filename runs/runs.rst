@@ -524,6 +524,19 @@ views and is an estimate.
      - ECO stage's route 83, 25, 24, 24, 0 in its last passes, as P20e;
        lvs and drc pass
      - 65,280; 30 threshold swaps; SLVT 1,169
+   * - P22
+     - ``3ace290``
+     - partition
+     - rebuilt from synthesis on a new machine with the flow of
+       ``90378c5``, 8 threads, to its views and GDS; sign-off in both
+       modes in one run
+     - −11.2 before the threshold swaps, +11.2 signed off (SS)
+     - 0
+     - +3.2 signed off (FF)
+     - 0
+     - 16,530, 2,301, 1,330; the ECO stage's route 16,726, 2,289, 1,362,
+       74, 9, 9, 0; SIGNOFF PASS
+     - 65,214; 27 threshold swaps, 5 undone; SLVT 1,200
    * - T20
      - ``ac7bf81``
      - top

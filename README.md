@@ -51,7 +51,14 @@ and hold +1.5 ps at FF at sign-off, 65,280 cells with 1,169 in SLVT. Its
 sign-off (RTL and bench of `3ace290`) passed every group but drc and lvs,
 which found no GDS because the stream step had not run; run again on the
 streamed GDS, lvs (7 of 7) and drc pass, so every group of its sign-off has passed, though in two runs. The scan-shift (8 of 8 chains),
-four-state (4 of 4) and target scripts pass on P21.
+four-state (4 of 4) and target scripts pass on P21. Run P22 rebuilt
+the partition from synthesis again, on the present machine with the flow
+of `90378c5`, 8 threads, in 3 hours 42 minutes to its views and GDS. Its
+`signoff run` in both modes gives SIGNOFF PASS in one run (28 groups
+pass, setup +11.2 ps at SS, hold +3.2 ps at FF, 22 minutes on 7 cores),
+and the scan-shift, four-state and target scripts pass on it
+(`runs/partition_signoff.rst`). It differs from P21 in its routes and
+threshold swaps (27, 5 undone; 1,200 of 65,214 cells in SLVT).
 
 Since `dc70bbd` the top's synthesis gates every bank of four or more
 flip-flops that share a load enable and have no reset over it (102 gates
@@ -151,8 +158,8 @@ passes), M1 to M6 without vias; the partitions show as their abstracts.
 | coverage, lines and branches | 90% | 99.1% and 98.4% | signoff coverage, RTL `3ace290` |
 | partition coverage, lines and branches | 90% | 99.0% and 98.3% | signoff coverage of `qeq_partition` in CI |
 | mutants caught, all and control | 85% and 70% | 100% (30 of 30, one more equivalent) and 85% (17 of 20) | signoff mutants, RTL and bench of `3ace290` (as at `ac7bf81` with the bench of `b8c7e1c`) |
-| partition sign-off, both modes | SIGNOFF PASS | SIGNOFF PASS, 27 groups pass (P20v); P21, rebuilt: every group passes over two runs (drc and lvs once the GDS was streamed); P20e: SIGNOFF OPEN on slack | `signoff run --record`, run P20v, 33 minutes on 6 cores, `runs/partition_signoff.rst` |
-| partition signed-off timing | 0 | P20v: setup +10.0 ps at SS, hold +1.5 ps at FF; P20e: setup −15.1 ps at SS (9 endpoints, to the `rv_data` port registers), hold +2.7 ps | `signoff run`, runs P20v and P20e |
+| partition sign-off, both modes | SIGNOFF PASS | SIGNOFF PASS, 28 groups pass (P22, one run); SIGNOFF PASS, 27 groups pass (P20v); P21, rebuilt: every group passes over two runs (drc and lvs once the GDS was streamed); P20e: SIGNOFF OPEN on slack | `signoff run`, run P22, 22 minutes on 7 cores; `signoff run --record`, run P20v, 33 minutes on 6 cores; `runs/partition_signoff.rst` |
+| partition signed-off timing | 0 | P22: setup +11.2 ps at SS, hold +3.2 ps at FF; P20v: setup +10.0 ps at SS, hold +1.5 ps at FF; P20e: setup −15.1 ps at SS (9 endpoints, to the `rv_data` port registers), hold +2.7 ps | `signoff run`, runs P22, P20v and P20e |
 | partition power and IR drop | as specified, 1.0% drop | 57.5 mW; 0.65% VDD, 0.58% VSS (estimate, SRAM powers as specified) | `signoff run`, runs P20e and P20v |
 | scan shift through every chain, partition | all chains, no SRAM enabled | 8 of 8 chains, 1,249 to 1,250 cells each; no SRAM enabled in 1,450 shift cycles | `scripts/scan_shift.py`, run P20v |
 | four-state reset, partition | no control output unknown | 4 passed, 0 failed | `scripts/four_state_reset.py --netlist`, run P20v |
