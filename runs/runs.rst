@@ -791,6 +791,20 @@ views and is an estimate.
      - 2,600 balance buffers; scan shift passes on the tree's netlist;
        6,832 cells added by the ECO; equiv, rtl, scan shift and
        four-state pass on the ECO's netlist before its route
+   * - T32
+     - ``3ace290``
+     - top
+     - flow of ``90378c5`` from synthesis on a new machine, on P22's
+       early views to the detailed route, 7 threads a stage, beside P22
+     - +2.9 after the tree, −7.0 at global route (the t divider's
+       ``remainder_sum``)
+     - −15.3 at global route
+     - +3.8 after the tree (6,186 hold buffers), −5.1 (FF) at global
+       route after 467 more
+     - 0
+     - 19,596 after the first pass (T31: 19,845)
+     - 2,616 balance buffers, group means 866.1 to 900.8 ps at SS;
+       gatesim passes on the global-route netlist (24 of 24)
 
 The flow scripts of these runs are those of ``c3d8a0d``, apart from comment
 wording and the top's grid and macro scripts, which changed after T1. P3 was
@@ -896,6 +910,10 @@ to global route and 14 for the detailed route, which was stopped in its
 fourth pass by the end of the session (``top_route.rst``); it then ran
 that stage again with the two-pass setting of ``90378c5`` on 14 threads,
 and the ECO stage, whose route was stopped in its fourth pass when the
-machine's runs ended (``top_eco.rst``). The picture
+machine's runs ended (``top_eco.rst``). T32 ran the flow of ``90378c5``
+from synthesis on a new machine, 7 threads a stage, on P22's early views
+to its detailed route, beside P22's 8 threads; sign-off's gatesim check
+ran alone (``--only gatesim``, own ``--out``, 7 cores) on its
+global-route database. The picture
 ``damselfly_qeq_placed.png`` is now T31's global-route database, its cells
 after the tree's and the route's repair.
