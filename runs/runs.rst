@@ -795,16 +795,20 @@ views and is an estimate.
      - ``3ace290``
      - top
      - flow of ``90378c5`` from synthesis on a new machine, on P22's
-       early views to the detailed route, 7 threads a stage, beside P22
+       early views to the detailed route, 7 threads a stage, beside P22;
+       the ECO stage on P22's final views, 14 threads; its route not run
      - +2.9 after the tree, −7.0 at global route (the t divider's
-       ``remainder_sum``)
-     - −15.3 at global route
+       ``remainder_sum``), +5.2 routed (ECO's extraction), +6.6 after
+       the ECO (its estimate)
+     - −15.3 at global route, 0 routed
      - +3.8 after the tree (6,186 hold buffers), −5.1 (FF) at global
-       route after 467 more
+       route after 467 more; −37.0 routed, +5.0 after the ECO (its
+       estimate)
      - 0
-     - 19,596 after the first pass (T31: 19,845)
+     - 19,596, 4,509 (T31: 19,845, 4,490)
      - 2,616 balance buffers, group means 866.1 to 900.8 ps at SS;
-       gatesim passes on the global-route netlist (24 of 24)
+       6,231 cells added by the ECO; gatesim passes on the global-route
+       and ECO netlists, equiv, rtl and scan shift on the ECO's
 
 The flow scripts of these runs are those of ``c3d8a0d``, apart from comment
 wording and the top's grid and macro scripts, which changed after T1. P3 was
@@ -914,6 +918,8 @@ machine's runs ended (``top_eco.rst``). T32 ran the flow of ``90378c5``
 from synthesis on a new machine, 7 threads a stage, on P22's early views
 to its detailed route, beside P22's 8 threads; sign-off's gatesim check
 ran alone (``--only gatesim``, own ``--out``, 7 cores) on its
-global-route database. The picture
+global-route database. The detailed route took 3 hours 52 minutes on 7
+threads; the ECO stage ran on 14 with P22's final views, and its route
+did not run in that session (``top_eco.rst``). The picture
 ``damselfly_qeq_placed.png`` is now T31's global-route database, its cells
 after the tree's and the route's repair.

@@ -679,3 +679,40 @@ and 4,046 violations after its first three passes (T27's ECO route:
 fourth when the machine's runs ended; no routed ECO database was saved,
 so the threshold-swap and final stages, the final netlist's checks and
 sign-off did not run on T31.
+
+T32: the top from synthesis on a new machine, to the ECO stage
+--------------------------------------------------------------
+
+T32 ran the flow of ``90378c5`` (RTL ``3ace290``) from synthesis on a new
+machine, 7 threads a stage, beside P22: placement, tree and global route
+on P22's early views (its LEF equals the final one), global route with no
+overflow (setup -7.0 ps, hold -5.1 ps at FF), and the two-pass detailed
+route, 19,596 and 4,509 violations (T31: 19,845 and 4,490) in 3 hours
+52 minutes on 7 threads. The ECO stage then ran with P22's final views on
+14 threads in 15 minutes:
+
+.. code-block:: text
+
+                              before                  after (the ECO's own estimate)
+   slew pins over at SS       1,394                   186
+   setup at SS                +5.2 ps                 +6.6 ps
+   hold                       -37.0 ps (TNS -3,160.4) +5.0 ps
+   partition clock pins       580.1 / 573.9 / 652.2 / 571.5 ps
+     (partitions 0 to 3)      -> 580.1 / 573.9 / 577.2 / 571.5 ps
+                              (targets 587.8 / 566.6 / 572.5 / 561.5 ps)
+
+The macro clock taps gave the ingress banks two pads and one, and
+partition 2's tap lost two. Slew repair added 1,266 buffers on 1,850
+nets, setup repair 4 buffers and 17 threshold swaps on 29 endpoints, and
+hold repair 17 buffers; in all 6,231 cells added, 19 resized and 25
+removed, on 11,212 nets.
+
+On the ECO's netlist, before its route, each check run alone with its own
+``--out``: sign-off's equivalence and RTL checks pass 6 of 6 items each
+(``--only equiv,rtl``, 36 s and 96 s, ``scan_en`` at 0), its gatesim check
+passes 24 of 24 (the bench's twelve runs on the synthesized and on this
+netlist, ``--only gatesim``, 270 s), and the scan-shift script passes 8 of
+8 chains (6,309 to 6,314 cells, none of the 35 SRAMs enabled in 6,514
+shift cycles). Gatesim had passed 24 of 24 on T32's global-route netlist
+too. The ECO's route of every net, the threshold-swap and final stages and
+sign-off of the final layout have not run on T32.

@@ -79,9 +79,16 @@ its route, sign-off's equivalence and RTL checks pass 6 of 6 items each
 (`scan_en` at 0), the scan-shift script passes 8 of 8 chains and the
 four-state simulation 28 of 28. The ECO's route of every net was stopped
 in its fourth pass when the machine's runs ended, so T31 has no final
-layout, and the final netlist of the present design has had none of
-sign-off's checks. Run T32 lays out both levels again from synthesis with
-the same RTL and flow on a new machine. The
+layout. Run T32 laid out the top again from synthesis with the same RTL
+and flow on a new machine, on P22's views: no overflow at global route,
+19,596 and 4,509 violations after the detailed route's two passes, and an
+ECO stage that by its own estimate left setup +6.6 ps and hold +5.0 ps.
+On T32's ECO netlist, before its route, sign-off's equivalence and RTL
+checks pass 6 of 6 items each, its gatesim check (the bench's twelve runs
+on the synthesized and on this netlist) 24 of 24, and the scan-shift
+script 8 of 8 chains. The ECO's route, the threshold-swap and final
+stages and the final netlist's checks have not run on T32, so the final
+netlist of the present design has had none of sign-off's checks. The
 clock tree stage balances the register groups that the top's clock
 gates create: each gate's registers, or an ungated leaf's, short of the
 registers' 90th percentile arrival get buffers ahead of them (group means
@@ -174,10 +181,12 @@ passes), M1 to M6 without vias; the partitions show as their abstracts.
 Open items, each in `signoff/pending` where sign-off judges it:
 
 - The top's layout with the present RTL and flow has no final database:
-  T31 reached the ECO stage and its route was stopped (19,988, 4,673 and
-  4,046 violations after three of six passes), and T32 is being built.
-  The final netlist's equivalence, RTL and gate-level simulation checks,
-  and the rest of the top's sign-off, have not run on the present design.
+  T31's ECO route was stopped (19,988, 4,673 and 4,046 violations after
+  three of six passes), and T32 has reached the end of its ECO stage's
+  repair, whose route (about three to four hours on 14 threads) has not
+  run. The final netlist's equivalence, RTL and gate-level simulation
+  checks, and the rest of the top's sign-off, have not run on the present
+  design; they pass on T32's ECO netlist before its route.
   Every figure of the top's timing, routing, slew, port skew and LVS
   below is T27's.
 - The top's timing (`runs/top_eco.rst`): on T27, setup −1.1 ps at SS on
