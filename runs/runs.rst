@@ -808,7 +808,8 @@ views and is an estimate.
      - 19,596, 4,509 (T31: 19,845, 4,490)
      - 2,616 balance buffers, group means 866.1 to 900.8 ps at SS;
        6,231 cells added by the ECO; gatesim passes on the global-route
-       and ECO netlists, equiv, rtl and scan shift on the ECO's
+       and ECO netlists, equiv, rtl, scan shift and four-state on the
+       ECO's
 
 The flow scripts of these runs are those of ``c3d8a0d``, apart from comment
 wording and the top's grid and macro scripts, which changed after T1. P3 was

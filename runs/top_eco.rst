@@ -713,6 +713,8 @@ On the ECO's netlist, before its route, each check run alone with its own
 passes 24 of 24 (the bench's twelve runs on the synthesized and on this
 netlist, ``--only gatesim``, 270 s), and the scan-shift script passes 8 of
 8 chains (6,309 to 6,314 cells, none of the 35 SRAMs enabled in 6,514
-shift cycles). Gatesim had passed 24 of 24 on T32's global-route netlist
+shift cycles); the four-state simulation, on a netlist written from the
+ECO's database with P22's final partition netlist, passes 28 of 28 (8
+minutes). Gatesim had passed 24 of 24 on T32's global-route netlist
 too. The ECO's route of every net, the threshold-swap and final stages and
 sign-off of the final layout have not run on T32.

@@ -85,8 +85,8 @@ and flow on a new machine, on P22's views: no overflow at global route,
 ECO stage that by its own estimate left setup +6.6 ps and hold +5.0 ps.
 On T32's ECO netlist, before its route, sign-off's equivalence and RTL
 checks pass 6 of 6 items each, its gatesim check (the bench's twelve runs
-on the synthesized and on this netlist) 24 of 24, and the scan-shift
-script 8 of 8 chains. The ECO's route, the threshold-swap and final
+on the synthesized and on this netlist) 24 of 24, the scan-shift
+script 8 of 8 chains and the four-state simulation 28 of 28. The ECO's route, the threshold-swap and final
 stages and the final netlist's checks have not run on T32, so the final
 netlist of the present design has had none of sign-off's checks. The
 clock tree stage balances the register groups that the top's clock
