@@ -259,7 +259,12 @@ Open items, each in `signoff/pending` where sign-off judges it:
   passes 91 minutes (T22, 19.4 GB), the threshold-swap stage about 15
   minutes, its final stage and GDS under 2 minutes, its layout, timing and
   logic groups of sign-off about 25 minutes on 4 cores, and the project's
-  scan-shift run on it 4 minutes.
+  scan-shift run on it 4 minutes. On the machine of P22 and T32, side by
+  side (8 and 7 threads): the partition 3 hours 42 minutes to its views
+  and GDS, its `signoff run` 22 minutes on 7 cores; the top's synthesis
+  under a minute, floorplan and placement 7 minutes, tree 24, global
+  route with repair 32, two detailed-route passes 3 hours 52 minutes, and
+  the ECO stage's repair 15 minutes on 14 threads.
 
 ## Layout
 
