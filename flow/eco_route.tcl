@@ -12,8 +12,24 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clo
 
 set reports $build/reports
 file mkdir $reports
-detailed_route -output_drc $reports/5_3_eco_drc.rpt -drc_report_iter_step 1 -output_maze $build/logs/5_3_maze.log \
+# After each pass the router writes its database (drt_iterN.odb) to
+# $build/eco_route_passes, so that a route stopped early leaves its last
+# pass behind. A later router session started from such a database does not
+# save time: with wires on every net its first passes still took as long as
+# a pass from no wires (T32: a tenth of the first pass in 23.5 minutes on
+# 4 threads, from the detailed-route stage's database).
+set here [pwd]
+set drc_report [file normalize $reports/5_3_eco_drc.rpt]
+set maze_log [file normalize $build/logs/5_3_maze.log]
+set passes [file normalize $build/eco_route_passes]
+file delete -force $passes
+file mkdir $passes
+set_debug_level DRT snapshot 1
+cd $passes
+detailed_route -output_drc $drc_report -drc_report_iter_step 1 -output_maze $maze_log \
   -droute_end_iter $eco_route_iterations -verbose 1
+cd $here
+set_debug_level DRT snapshot 0
 
 # Signal wire above the highest routing layer is an error: the supply mesh
 # of the final stage lies there.
