@@ -796,16 +796,21 @@ views and is an estimate.
      - top
      - flow of ``90378c5`` from synthesis on a new machine, on P22's
        early views to the detailed route, 7 threads a stage, beside P22;
-       the ECO stage on P22's final views, 14 threads; its route not run
+       the ECO stage on P22's final views, 14 threads; its route of every
+       net (15 threads) taken after its fifth pass; threshold-swap and
+       final stages
      - +2.9 after the tree, −7.0 at global route (the t divider's
        ``remainder_sum``), +5.2 routed (ECO's extraction), +6.6 after
-       the ECO (its estimate)
-     - −15.3 at global route, 0 routed
+       the ECO (its estimate), −53.1 on the ECO's routes, +5.2 after
+       the threshold swaps
+     - −15.3 at global route, 0 routed, −3,961.8 on the ECO's routes,
+       0 after the swaps
      - +3.8 after the tree (6,186 hold buffers), −5.1 (FF) at global
        route after 467 more; −37.0 routed, +5.0 after the ECO (its
-       estimate)
+       estimate), −32.3 on the ECO's routes and after the swaps
      - 0
-     - 19,596, 4,509 (T31: 19,845, 4,490)
+     - 19,596, 4,509 (T31: 19,845, 4,490); the ECO's route 21,027,
+       5,173, 3,768, 471, 317
      - 2,616 balance buffers, group means 866.1 to 900.8 ps at SS;
        6,231 cells added by the ECO; gatesim passes on the global-route
        and ECO netlists, equiv, rtl, scan shift and four-state on the

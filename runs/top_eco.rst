@@ -716,5 +716,33 @@ netlist, ``--only gatesim``, 270 s), and the scan-shift script passes 8 of
 shift cycles); the four-state simulation, on a netlist written from the
 ECO's database with P22's final partition netlist, passes 28 of 28 (8
 minutes). Gatesim had passed 24 of 24 on T32's global-route netlist
-too. The ECO's route of every net, the threshold-swap and final stages and
-sign-off of the final layout have not run on T32.
+too.
+
+T32: the ECO's route, taken from its fifth pass
+-----------------------------------------------
+
+The ECO's route of every net (``flow/eco_route.tcl`` of ``97328ca``, 15
+threads) saved its database after each pass. Its passes, from no wires:
+
+.. code-block:: text
+
+   pass   violations   minutes   ripped up
+   0      21,027       51        every net (the first route)
+   1       5,173       78        every net
+   2       3,768       46        every net
+   3         471       37        nets at violations
+   4         317       22        nets at violations
+   5           -        -        stopped at its start
+
+The route was stopped when its fifth pass (pass 4) had ended, so that the
+threshold-swap and final stages and sign-off could run in the session, and
+``flow/eco_route_last_pass.tcl`` took that pass's database as the stage's
+result (no signal wire above M7). T27's ECO route had 342, 106 and 64
+violations after its fourth to sixth passes.
+
+One way to shorten the route was tried first and not taken: routing one
+pass from no wires and then repairing in a router session of its own
+fails on time: started from a routed database (T32's detailed-route stage,
+4,509 violations, 4 threads), the router's first pass reached a tenth in
+23.5 minutes, as slow as a pass from no wires, since its first three
+passes still take every net with wires in their windows.
