@@ -746,3 +746,51 @@ fails on time: started from a routed database (T32's detailed-route stage,
 4,509 violations, 4 threads), the router's first pass reached a tenth in
 23.5 minutes, as slow as a pass from no wires, since its first three
 passes still take every net with wires in their windows.
+
+T32: final stages and sign-off
+------------------------------
+
+On the ECO's routes (pass 4) the threshold-swap stage (``flow/vt_eco.tcl``,
+15 threads, 8 minutes) read setup -53.1 ps (TNS -3,961.8 ps) at SS and hold
+-32.3 ps at FF: the routes drawn again after the ECO's repair lost what it
+had met on the detailed-route stage's wires (its estimate: setup +6.6 ps,
+hold +5.0 ps). Two setup passes swapped 265 and 5 cells and met setup
+(+5.2 ps); hold passes swapped 323 and 7 and left -32.3 ps (461 endpoints
+under the 5 ps target, no stage left to swap); the port-clock swaps (297
+buffers) were undone by the hold bound; the slew pass moved 449 drivers
+to SLVT (1,407 to 1,324 pins over at SS). The stage wrote 1,053 swaps to
+the routed database. The final stage and the GDS took under 2 minutes.
+
+Sign-off on T32's final layout, each group run alone with its own
+``--out`` beside the others (15 cores in all):
+
+.. code-block:: text
+
+   --only logic -j 2        PASS  size, structure, crossings; equiv 6 of 6, rtl 6 of 6
+                                  (scan_en at 0)                                   167 s
+   --only gatesim -j 4      PASS  24 of 24 (the bench's twelve runs, synthesized and final) 428 s
+   --only timing -j 5       PASS  corners, parasitics, sdc, constrained, exceptions
+                            PASS  clocks: port skew 36.0 ps at SS, 34.7 TT, 33.9 FF
+                                  (at most 55.6; 0 of 940 port registers over),
+                                  clock-pin slew 30.3 ps at TT (at most 60)
+                            OPEN  slack: setup +5.1 ps at SS; hold -20.9 ps at SS (46 of
+                                  22,424 endpoints), -28.6 ps at TT (127), -30.8 ps at FF (366)
+                            OPEN  electrical: slew 1,404 pins over at SS, 1,110 TT, 843 FF
+                                  (worst 0.542 ns at SS, SI of u_channel_c12 own_data[144])
+                                                                                   1,065 s
+   --only lvs -j 2          OPEN  6 of 7: 29 shorts, VDD to VSS through _00099_ and
+                                  _00108_ among them                               672 s
+   --only layout -j 2       PASS  grid, macros, power; ir 1.90% VDD, 1.56% VSS
+                            OPEN  placement: legal item (tool row), 3 of 4 items pass
+
+The clocks check passes on the top for the first time (T27: port skew
+85.8 ps, 3 clock pins over the slew limit): the clock gates' register
+groups, balanced after the tree, and the chains ordered along it leave
+the port registers within 36 ps of the mean arrival. The clocks pending
+row goes. The worst hold paths are short: u_link's ``halo_words`` into
+u_broadcast's ``step_halo_words`` at SS and TT, and the c12 channel
+stage's scan inputs (``own_valid`` into ``landed_data[254]`` SI) at FF.
+
+The scan-shift script passes 8 of 8 chains on the final database (6,309
+to 6,314 cells, none of the 35 SRAMs enabled in 6,514 shift cycles, 9
+minutes).
