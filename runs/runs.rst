@@ -812,9 +812,11 @@ views and is an estimate.
      - 19,596, 4,509 (T31: 19,845, 4,490); the ECO's route 21,027,
        5,173, 3,768, 471, 317
      - 2,616 balance buffers, group means 866.1 to 900.8 ps at SS;
-       6,231 cells added by the ECO; gatesim passes on the global-route
-       and ECO netlists, equiv, rtl, scan shift and four-state on the
-       ECO's
+       6,231 cells added by the ECO; gatesim passes on the global-route,
+       ECO and final netlists, equiv, rtl, scan shift and four-state on
+       the ECO's and the final; sign-off on the final layout: setup
+       +5.1, hold −30.8 at FF, port skew 36.0 (passes), 1,404 slew pins,
+       29 lvs shorts
 
 The flow scripts of these runs are those of ``c3d8a0d``, apart from comment
 wording and the top's grid and macro scripts, which changed after T1. P3 was

@@ -794,3 +794,28 @@ stage's scan inputs (``own_valid`` into ``landed_data[254]`` SI) at FF.
 The scan-shift script passes 8 of 8 chains on the final database (6,309
 to 6,314 cells, none of the 35 SRAMs enabled in 6,514 shift cycles, 9
 minutes).
+
+Flat timing on the sign-off netlists and parasitics of T32 and P22
+(``scripts/flat_timing.py --worst 3``, 5 minutes):
+
+.. code-block:: text
+
+   corner check   WNS ps   TNS ps      result
+   SS     setup   -72.6    -6,166.0    FAIL
+   SS     hold    -32.3      -803.8    FAIL
+   FF     hold    -30.8    -3,360.8    FAIL
+   crossing edges over budget: setup 0 of 16; hold 3 of 16 at SS
+   (partition 0's north and south inputs, partition 2's south inputs),
+   3 at FF (partition 0's north and south inputs, partition 3's south
+   outputs into the broadcast FIFO, -16.8 ps)
+
+Every crossing path meets its setup budget, so the flat setup miss lies on
+paths that stay inside one level; the script lists only crossing paths,
+and the miss has not yet been traced. Sign-off on the partition's views
+reads setup +5.1 ps.
+
+On T32's final database and netlist the four-state reset simulation, with
+P22's final partition netlist, passes 28 of 28 (10 minutes), the target
+script passes (channels 11.88 um, SLVT 4.5%: 2,706 of 60,185 cells) and
+``scripts/legal_placement.py`` passes 848,842 placed cells (none unplaced,
+off a row or site, or overlapping).

@@ -60,80 +60,47 @@ and the scan-shift, four-state and target scripts pass on it
 (`runs/partition_signoff.rst`). It differs from P21 in its routes and
 threshold swaps (27, 5 undone; 1,200 of 65,214 cells in SLVT).
 
-Since `dc70bbd` the top's synthesis gates every bank of four or more
-flip-flops that share a load enable and have no reset over it (102 gates
-over 8,305 of the 10,502 flip-flops, test enable on `scan_en`), and the
-top's scan chains run through the partitions first and then the top's own
-flip-flops. The top then synthesizes to 36,047 cells, and sign-off's size
-check passes (48,740 before, against 45,000). Sign-off's equivalence and RTL
-checks pass on T28's placed netlist (6 of 6 items each, with `scan_en` at
-0), where they had flagged the rewired `scan_in` pins of partition 3 on
-every earlier layout; the final netlist has not been checked yet.
+The top's synthesis gates every bank of four or more flip-flops that share
+a load enable and have no reset over it (102 gates over 8,305 of the
+10,502 flip-flops, test enable on `scan_en`, since `dc70bbd`), and its scan
+chains run through the partitions first and then the top's own
+flip-flops. It synthesizes to 36,047 cells, and sign-off's size check
+passes. The clock-tree stage balances the register groups that the
+gates create, orders each chain's own segment along the built tree, and
+repairs hold with 5 ps of margin, 15 ps at the partitions' inputs.
 
-Run T31 (RTL `3ace290`, flow of `90378c5`, on P21's final views) laid
-out the top to global routing with no overflow, routed it in the
-detailed-route stage's two passes and ran the ECO stage, which by its own
-estimate left setup +1.2 ps and hold +5.0 ps (`runs/top_clock_tree.rst`,
-`runs/top_route.rst`, `runs/top_eco.rst`). On the ECO's netlist, before
-its route, sign-off's equivalence and RTL checks pass 6 of 6 items each
-(`scan_en` at 0), the scan-shift script passes 8 of 8 chains and the
-four-state simulation 28 of 28. The ECO's route of every net was stopped
-in its fourth pass when the machine's runs ended, so T31 has no final
-layout. Run T32 laid out the top again from synthesis with the same RTL
-and flow on a new machine, on P22's views: no overflow at global route,
-19,596 and 4,509 violations after the detailed route's two passes, and an
-ECO stage that by its own estimate left setup +6.6 ps and hold +5.0 ps.
-On T32's ECO netlist, before its route, sign-off's equivalence and RTL
-checks pass 6 of 6 items each, its gatesim check (the bench's twelve runs
-on the synthesized and on this netlist) 24 of 24, the scan-shift
-script 8 of 8 chains and the four-state simulation 28 of 28. The ECO's route, the threshold-swap and final
-stages and the final netlist's checks have not run on T32, so the final
-netlist of the present design has had none of sign-off's checks. The
-clock tree stage balances the register groups that the top's clock
-gates create: each gate's registers, or an ungated leaf's, short of the
-registers' 90th percentile arrival get buffers ahead of them (group means
-865.9 to 899.3 ps at SS on T31, against 579 to 894 ps on T28). Each scan
-chain's own segment is then ordered along the built tree, and hold is
-repaired with 5 ps of margin, 15 ps at the partitions' inputs. T31 reached
-global route with 10,126 hold buffers (T28: 31,575, whose crowding in the
-south cap held most of T28's routing violations), setup −3.2 ps on one
-endpoint and hold −11.3 ps at FF, and the scan shift check passes on a
-netlist written from its tree. The figures of T27 below are those of the
-last routed top, with the RTL of `ac7bf81`, no clock gates at the top and
-the earlier scan order; they describe that layout, not the present design.
-
-T27, not signed off (`runs/top_eco.rst`),
-ran the top from the floorplan with the flow of `f291940`: the top
-grid's M2-to-M7 via stacks two cuts across instead of seven (233 of
-T25e's 306 routing markers were M3 shorts against their pads), the
-tree's rule on the whole clock trunk (`c6d0c11`; on T25e's wires the
-trunk nets outside the rule carried 75 to 86% of their capacitance as
-coupling), and the supply mesh that leaves out any strap beside the
-grid's (`5cb3f61`). Its ECO, threshold-swap and final stages are those
-of `e81054a`, whose threshold-swap stage measures the port registers
-against the mean clock arrival of all registers, as the SDC's library
-and sign-off do. The ECO stage measures each macro's clock pin on the
-extracted wires and moves its pads, repairs slew, setup and hold on
-those wires, and routes every net again (`f6ab861`). Signed off in part
-(layout, timing and logic groups, and drc on their own), T27 reads setup
-−1.1 ps at SS on 3 endpoints, hold −1.6 ps at SS, −15.0 ps at TT and
-−21.7 ps at FF (T25p: +3.7, −31.1, −47.1 and −55.0 ps), 1,718 pins over
-the slew limit at SS (T25p: 1,803), port skew 85.8 ps (T25p: 90.6 ps)
-and 3 clock pins over the 60 ps clock slew limit at TT; the static drop
-passes, and the layout check passes all four of its items (T25f: 4 M4
-markers at the north cap's routing shorts). The ECO's second detailed
-route ended at 64 router violations (T25e: 312).
-Keeping the unchanged nets' wires in the ECO (T24i) failed: the router,
-started from them, found 505,718 violations a tenth of the way into its
-first pass.
-The earlier attempts on the top's routing, each on a traced cause, had
-missed: the macros' clocks on branches of their own (T16, 526,949 of
-overflow), a shorter partition lead (T17, 442,869), the partial sums added
-in the channels (T18c, 546,278) and the pins in bands (T19c, 128,124). The
-top's supply has an M8 and M9 mesh at a 5 um pitch, added in the final
-stage. Figures below are the flow's own unless named otherwise; all rest
-on the SRAMs' typical-only timing views and are estimates. Each figure is
-that of the run and commit named beside it.
+The top is not signed off. Its present layout is run T32 (RTL `3ace290`,
+flow of `90378c5` with the ECO route of `97328ca`, on P22's views):
+global route with no overflow, the ECO stage's repair on the routed
+extraction, and its route of every net, taken after the fifth of six
+passes at 317 router violations (`runs/top_eco.rst`). On the routes drawn
+again, setup read −53.1 ps at SS and hold −32.3 ps at FF; the threshold-swap
+stage brought setup to +5.2 ps and left hold at −32.3 ps (461 endpoints
+under its 5 ps target) and 1,324 pins over the slew limit at SS. On T32's
+final netlist sign-off's logic group passes: size, structure, crossings,
+and the equivalence and RTL checks with 6 of 6 items each (`scan_en` at 0).
+Its function group's gatesim check passes 24 of 24 (the bench's twelve
+runs on the synthesized and on the final netlist), and the scan-shift
+script passes 8 of 8 chains on the final database. The timing group
+passes but for slack and slew: setup +5.1 ps at SS, hold −20.9 ps at SS,
+−28.6 ps at TT and −30.8 ps at FF (366 endpoints), 1,404 pins over the
+slew limit at SS; the clocks check passes (port skew 36.0 ps at SS
+against 55.6 ps). The static drop passes (1.90% VDD, 1.56% VSS), and lvs
+finds 29 shorts, not yet located against the router's violations.
+The router left 317 violations, 273 of them in the north cap under the
+`reduce_in` and `reduce_out` pins; sign-off's routing check on T32 had not
+finished when the session's runs ended, and drc has not run on T32.
+Flat timing across both levels reads setup −72.6 ps at SS on paths that
+stay inside one level (every crossing path meets its setup budget, the
+miss not yet traced) and hold −32.3 ps and −30.8 ps, with hold over
+budget on 3 of 16 crossing edges at each corner. The four-state reset
+simulation passes 28 of 28 and the target scripts pass on T32.
+The ECO's route takes about 3 hours 50 minutes on 15 threads for its
+first five passes, most of it in the three that rip up every net; a last
+ECO on the routed database for hold and slew has not been written yet.
+Figures below are the flow's own unless named otherwise; all rest on the
+SRAMs' typical-only timing views and are estimates. Each figure is that of
+the run and commit named beside it.
 
 ![routed partition](runs/qeq_partition_routed.png)
 
@@ -141,8 +108,8 @@ The routed partition (run P20e), M1 to M6 without vias.
 
 ![routed top](runs/damselfly_qeq_routed.png)
 
-The routed top (run T27, after the ECO stage's six detailed-route
-passes), M1 to M6 without vias; the partitions show as their abstracts.
+The routed top (run T32, its final layout), M1 to M6 without vias; the
+partitions show as their abstracts.
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -158,8 +125,8 @@ passes), M1 to M6 without vias; the partitions show as their abstracts.
 | top global route | no overflow | T28: 0 before and after the repair (setup +0.4 ps and hold −32.8 ps at FF on the final routes; hold −81.0 ps on 1,607 endpoints before 902 hold buffers); T24: 0 before repair, 18 after the repair's last full global route (setup +0.2 ps, hold −20.8 ps on its routes); T25, with the tree's rule kept on its root and the partitions' branches: 3 and 13; T22: 0 and 21; 0 since T20, with the partitions' M6 obstruction released while the router runs (138,955 without); missed by four attempts before: 526,949 (T16), 442,869 (T17), 546,278 (T18c), 128,124 (T19c) | runs T28 (flow `01f4b0d`), T24 (flow `8319435`), T25 (flow `0194e6b`), T22 (flow `979b595`), T20 (flow `fd1038f`), `runs/top_route.rst` |
 | SRAM clock lead over the registers' mean arrival | about 40 ps | 28.1 to 57.9 ps in the partition (P20, as P19); 28.2 to 49.3 ps at the top, partition pins 78.3 to 123.1 ps ahead of their registers against a 115 ps lead (T20) | `4_cts_sram_clocks.txt`, runs P20 and T20 |
 | partition utilization | 54% at the floorplan | 53.0% at the floorplan, 60.5% in the final layout | `scripts/targets.py`, run P20e |
-| channel width | at most 12 um | 11.88 um (c23, c12, c01) | `scripts/targets.py`, run T27 |
-| SLVT share | at most 32% of cells | 1.8% partition (1,169 of 65,280, P20v), 3.7% top (3,139 of 85,047, T27; 5.2% on T25p) | `scripts/targets.py`, runs P20v, T27 and T25p |
+| channel width | at most 12 um | 11.88 um (c23, c12, c01) | `scripts/targets.py`, run T32 |
+| SLVT share | at most 32% of cells | 1.8% partition (1,200 of 65,214, P22), 4.5% top (2,706 of 60,185, T32) | `scripts/targets.py`, runs P22 and T32 |
 | partition size, synthesized | 75,000 (1.5 × 50,000) | 49,754 cells | `make partition-synth`, RTL `ea477b5` |
 | top size, synthesized, buffers aside | 45,000 (1.5 × 30,000) | 36,047 cells, check passes (48,740 at `ac7bf81` without clock gates) | signoff size check on T28's synthesis, RTL `3ace290`, flow `dc70bbd` |
 | coverage, lines and branches | 90% | 99.1% and 98.4% | signoff coverage, RTL `3ace290` |
@@ -170,70 +137,48 @@ passes), M1 to M6 without vias; the partitions show as their abstracts.
 | partition power and IR drop | as specified, 1.0% drop | 57.5 mW; 0.65% VDD, 0.58% VSS (estimate, SRAM powers as specified) | `signoff run`, runs P20e and P20v |
 | scan shift through every chain, partition | all chains, no SRAM enabled | 8 of 8 chains, 1,249 to 1,250 cells each; no SRAM enabled in 1,450 shift cycles | `scripts/scan_shift.py`, run P20v |
 | four-state reset, partition | no control output unknown | 4 passed, 0 failed | `scripts/four_state_reset.py --netlist`, run P20v |
-| flat timing, both levels | 0, and each crossing path within its budget | T27: setup −3.9 ps, hold −1.6 ps at SS and −21.7 ps at FF; crossing paths over budget on 5 of 16 edges for setup at SS (the north outputs of partitions 0 to 2 with 83 to 136 paths, one path each on partition 1's south outputs and partition 3's north inputs), partition 0's south inputs for hold at SS and its north and south inputs at FF (open); T25p: −37.0 ps, −31.1 ps, −55.0 ps; T24: −68.5 ps, −122.1 ps, −136.7 ps | `scripts/flat_timing.py` on T27's, T25p's and P20v's sign-off parasitics, `runs/top_eco.rst` |
-| top detailed route | 0 violations | T31: 19,845 and 4,490 after the detailed-route stage's two passes, the ECO's route 19,988, 4,673 and 4,046 after three of its six, stopped (T28: 33,079 and 13,599; T27: 21,923 and 4,656 after two); T27: 64 after the ECO stage's six passes (1 hour 50 minutes on 14 threads; 112 after the detailed-route stage's six); T25e: 312; T26 (seven-cut stacks): 506 before its ECO; T24: 418 (open) | runs T31 (flow `90378c5`), T28 (flow `01f4b0d`), T27 (flow `f291940`, ECO of `e81054a`), T25e (`f6ab861`), T26 (`c6d0c11`), T24 (`8319435`), `runs/top_eco.rst` |
-| top sign-off, both modes | SIGNOFF PASS | no verdict: the layout, timing and logic groups (T27: SIGNOFF PARTIAL, 11 groups pass; open on slack, routing (72 markers), electrical (slew), clocks (port skew 85.8 ps, clock-pin slew on 3 pins), size; equiv, rtl and placement are 'tool:' rows), drc (T27: every item passes) and lvs (T27: 12 shorts at routing markers), each run on its own (open) | `signoff run --only layout,timing,logic -j 8` on run T27 (60 minutes beside drc and lvs), `--only drc -j 5` (52 minutes), `--only lvs -j 2` (588 s), `runs/top_eco.rst` |
-| top signed-off timing | 0 | T27: setup −1.1 ps at SS (3 endpoints), hold −1.6 ps at SS (1), −15.0 ps at TT (16), −21.7 ps at FF (83) (open); T25p: setup met (+3.7 ps), hold −31.1 ps, −47.1 ps, −55.0 ps; T24: setup met, hold −102.3 ps, −115.0 ps, −126.5 ps | `signoff run --only layout,timing,logic`, runs T27, T25p and T24, `runs/top_eco.rst` |
-| top static IR drop | 2.0% per rail (the top's share of 3%) | T27: 1.99% VDD at tap_pad_17 in the north cap (passes, 0.007 points under), 1.53% VSS at sram_clkbuf_3; T25p: 1.46% VDD at wire6525, 1.53% VSS at gain3540; T24e: 2.40% and 2.56%, beside rows of the tree's long-wire buffers side by side in the south cap (estimate: SRAM powers as specified) | `signoff run` on runs T27, T25p and T24e, `runs/top_eco.rst` |
-| scan shift through every chain, top | all chains, no SRAM enabled | 8 of 8 chains, 6,308 to 6,313 cells each; none of the 35 SRAMs enabled in 6,513 shift cycles | `scripts/scan_shift.py`, run T27 (as on T25p, T25s, T25e and T24e) |
-| four-state reset, top | no control output unknown | 28 passed, 0 failed on T27's and P20v's final netlists, as on T25p's, T25e's, T24e's and T22's, and on T20's final, clock-tree and placed netlists, with 10 ps clock-to-output on the register models; with zero-delay registers T20 failed 12 (a simulation race behind the clock tree) | `scripts/four_state_reset.py --netlist` of `f9066d7`, runs T27, T25p, T25e, T24e, T22 and T20 |
+| flat timing, both levels | 0, and each crossing path within its budget | T32 with P22: setup −72.6 ps at SS (TNS −6,166.0 ps; every crossing edge within its setup budget), hold −32.3 ps at SS and −30.8 ps at FF; crossing paths over budget for hold on 3 of 16 edges at SS (partition 0's north and south inputs, partition 2's south inputs) and 3 at FF (partition 0's north and south inputs, partition 3's south outputs into the broadcast FIFO, −16.8 ps) (open); T27: setup −3.9 ps, hold −1.6 ps and −21.7 ps | `scripts/flat_timing.py` on T32's and P22's sign-off parasitics, `runs/top_eco.rst` |
+| top detailed route | 0 violations | T32: 317 after the fifth of the ECO route's six passes (21,027, 5,173, 3,768, 471, 317; 3 hours 52 minutes on 15 threads), taken there; its detailed-route stage 19,596 and 4,509 after two passes; T27: 64 after the ECO route's six (open) | run T32 (flow `90378c5`, ECO route of `97328ca`), T27 (flow `f291940`, ECO of `e81054a`), `runs/top_eco.rst` |
+| top sign-off, both modes | SIGNOFF PASS | no verdict on T32; group by group, each with its own `--out`: logic passes (size, structure, crossings, equiv 6 of 6, rtl 6 of 6), gatesim 24 of 24, corners, parasitics, sdc, constrained, exceptions and clocks pass (port skew 36.0 ps at SS against 55.6 ps, clock-pin slew 30.3 ps at TT), grid, macros, power and ir pass; open on slack (hold), electrical (slew), routing (the router's 317 violations; its check not finished), lvs (29 shorts) and placement's legal item (tool); drc, the function group's bench, coverage and mutants, and the project group not run on T32 | `signoff run --only logic`, `gatesim`, `timing`, `layout` and `lvs` on run T32, `runs/top_eco.rst` |
+| top signed-off timing | 0 | T32: setup +5.1 ps at SS; hold −20.9 ps at SS (46 endpoints), −28.6 ps at TT (127), −30.8 ps at FF (366) (open); T27: setup −1.1 ps, hold −1.6, −15.0 and −21.7 ps | `signoff run --only timing`, runs T32 and T27, `runs/top_eco.rst` |
+| top static IR drop | 2.0% per rail (the top's share of 3%) | T32: 1.90% VDD, 1.56% VSS (passes; estimate: SRAM powers as specified); T27: 1.99% and 1.53% | `signoff run --only layout`, runs T32 and T27, `runs/top_eco.rst` |
+| scan shift through every chain, top | all chains, no SRAM enabled | 8 of 8 chains, 6,309 to 6,314 cells each; none of the 35 SRAMs enabled in 6,514 shift cycles | `scripts/scan_shift.py`, run T32's final database |
+| four-state reset, top | no control output unknown | 28 passed, 0 failed on T32's and P22's final netlists (10 ps clock-to-output on the register models; with zero-delay registers T20 failed 12, a simulation race behind the clock tree) | `scripts/four_state_reset.py --netlist`, run T32 |
 
 Open items, each in `signoff/pending` where sign-off judges it:
 
-- The top's layout with the present RTL and flow has no final database:
-  T31's ECO route was stopped (19,988, 4,673 and 4,046 violations after
-  three of six passes), and T32 has reached the end of its ECO stage's
-  repair, whose route (about three to four hours on 14 threads) has not
-  run. The final netlist's equivalence, RTL and gate-level simulation
-  checks, and the rest of the top's sign-off, have not run on the present
-  design; they pass on T32's ECO netlist before its route.
-  Every figure of the top's timing, routing, slew, port skew and LVS
-  below is T27's.
-- The top's timing (`runs/top_eco.rst`): on T27, setup −1.1 ps at SS on
-  3 endpoints (the reduction unit's carries into its `reduce_out`
-  registers) and hold −1.6 ps at SS, −15.0 ps at TT and −21.7 ps at FF (83
-  endpoints; the worst are scan inputs of the broadcast FIFO). Flat
-  timing reads setup −3.9 ps, with the north outputs of partitions 0 to 2
-  over their budget. The ECO's own estimates after its repair read setup
-  +5.4 ps and hold +15.0 ps, and the routes drawn again from no wires
-  moved them to −131.2 ps and −28.2 ps before the threshold-swap stage
-  (T25e: −151.4 ps and −60.9 ps); the ruled trunk halved that loss of
-  hold. A last ECO on the routed database for the few misses left is the
-  next step.
-- Slew: 1,718 pins over at SS on T27 (T25p: 1,803): the ECO repairs slew
-  on its extraction and the new routes break it again; the threshold-swap
-  stage moves the drivers to SLVT, and most of the rest are already SLVT.
-- Port skew: 85.8 ps against 55.6 ps on T27 (120 of 1,004 port registers
-  over; T25p 90.6 ps, 278 over). Sign-off counts it from the mean clock
-  arrival of all 10,501 registers, which the port registers follow by
-  26 ps on average (T25p); threshold swaps of their clock buffers move
-  them 10 to 15 ps. Three attempts have missed it: threshold swaps near
-  the leaves (T25p), the whole trunk under the tree's rule (T26, T27), and
-  swaps measured against sign-off's mean (`e81054a`, T27). Three clock
-  pins read 149.4 ps of slew at TT against 60 ps on T27's wires (passed
-  on T25p): one leaf buffer at the die's west edge in channel c01 drives a
-  register in c12, 180 um to the south, over 234 um of wire.
-- The top's sign-off ran the layout, timing and logic groups, drc (every
-  item passes) and lvs on T27, each on its own (`--only`), not the whole
-  run in one. Its routing check finds 72 markers (T25e: 306): 28 in the
-  north cap under the `reduce_in` and `reduce_out` pins, 43 on M6 and M7
-  at the partitions' edges and over them, most between the tree's ruled
-  nets and a neighbour or a supply strap, and 1 in the south cap.
-  LVS traces the partitions to their pins only, P20v's passing run
-  standing for their insides: wires, cells, wells, devices, ports and
-  opens pass, and its 12 shorts (T25e: 4) all sit at routing markers, one
-  of them joining VDD and VSS through a signal net and a clock net shorted
-  to supply shapes.
+- The top's sign-off on T32's final layout ran group by group, each with
+  its own `--out` (logic, function's gatesim, layout, timing, lvs); the
+  whole run in one, the function group's bench, coverage and mutant
+  checks on the final database, and the drc deck have not run on T32.
+  drc passed every item on T27.
+- The top's hold (`runs/top_eco.rst`): on T32, −20.9 ps at SS (46
+  endpoints), −28.6 ps at TT (127) and −30.8 ps at FF (366); setup passes
+  (+5.1 ps at SS). The ECO stage met hold by its own estimate, and its
+  route of every net, drawn again after the repair, took it to −32.3 ps
+  at FF, which threshold swaps cannot mend. A last ECO on the routed
+  database, with buffers placed and routed in place, is the next step.
+- Slew: 1,404 pins over the limit at SS on T32 (T27: 1,718): the ECO
+  repairs slew on its extraction (186 pins left by its estimate) and its
+  route drawn again breaks it; the threshold-swap stage moves 449 drivers
+  to SLVT.
+- Routing: T32's ECO route was taken after the fifth of its six passes with
+  317 router violations (273 in the north cap, 23 in the south cap), and
+  lvs finds 29 shorts, among them VDD to VSS through two signal nets;
+  sign-off's routing check on T32 had not finished when the session's runs
+  ended (T27, after six passes: 72 markers, 12 lvs shorts). LVS traces the
+  partitions to their pins only, P22's passing run standing for their
+  insides. The sixth pass, and more repair passes on the north cap, are
+  the next step for routing.
   Sign-off's placement check runs OpenROAD's `check_placement` for its
   legal item, which stops with a range error on the top's fence regions,
   as it does in the flow (without the regions, on a scratch copy, it runs
-  clean; tried again with sign-off 1.6d on T32's placed database, it
-  stops the same way); that item alone is pending as a tool fault, and
-  the check's own placed, inside and taps items pass on T28's and T32's
-  placed databases.
+  clean; on T32's final database with sign-off 1.6d it stops the same
+  way); that item alone is pending as a tool fault, and the check's own
+  placed, inside and taps items pass on T32's final database.
   `scripts/legal_placement.py` stands in for the legal item: every
   instance is placed, and every cell stands on a row, on a site, without
-  overlap (T28's and T32's placed databases pass; it fails on an instance marked
+  overlap (T32's final database passes, 848,842 placed cells; it fails on an instance marked
   unplaced and on a cell moved by a tenth of a site). It leaves padding,
   edge spacing, rail alignment and fence membership unchecked.
 - The planned sizes in the specification follow the synthesized design
@@ -264,7 +209,11 @@ Open items, each in `signoff/pending` where sign-off judges it:
   and GDS, its `signoff run` 22 minutes on 7 cores; the top's synthesis
   under a minute, floorplan and placement 7 minutes, tree 24, global
   route with repair 32, two detailed-route passes 3 hours 52 minutes, and
-  the ECO stage's repair 15 minutes on 14 threads.
+  the ECO stage's repair 15 minutes on 14 threads, its route of every
+  net 3 hours 52 minutes for five passes on 15 threads, the threshold-swap
+  stage 8 minutes, the final stage and GDS 1, and sign-off's groups run
+  side by side 3 to 18 minutes each (lvs 11, timing 18), its layout
+  group's routing check not finished after 40 minutes.
 
 ## Layout
 
