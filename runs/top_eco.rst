@@ -782,6 +782,9 @@ Sign-off on T32's final layout, each group run alone with its own
                                   _00108_ among them                               672 s
    --only layout -j 2       PASS  grid, macros, power; ir 1.90% VDD, 1.56% VSS
                             OPEN  placement: legal item (tool row), 3 of 4 items pass
+                            OPEN  routing: 4 of 28 items; 295 markers, 108 shorts,
+                                  253 in the north cap (x 77 to 125 um, y 889 to 898 um),
+                                  35 between the caps, 7 in the south cap       2,358 s
 
 The clocks check passes on the top for the first time (T27: port skew
 85.8 ps, 3 clock pins over the slew limit): the clock gates' register

@@ -88,8 +88,8 @@ slew limit at SS; the clocks check passes (port skew 36.0 ps at SS
 against 55.6 ps). The static drop passes (1.90% VDD, 1.56% VSS), and lvs
 finds 29 shorts, not yet located against the router's violations.
 The router left 317 violations, 273 of them in the north cap under the
-`reduce_in` and `reduce_out` pins; sign-off's routing check on T32 had not
-finished when the session's runs ended, and drc has not run on T32.
+`reduce_in` and `reduce_out` pins; sign-off's routing check finds 295
+markers, 253 of them in the north cap, and drc has not run on T32.
 Flat timing across both levels reads setup −72.6 ps at SS on paths that
 stay inside one level (every crossing path meets its setup budget, the
 miss not yet traced) and hold −32.3 ps and −30.8 ps, with hold over
@@ -139,7 +139,7 @@ partitions show as their abstracts.
 | four-state reset, partition | no control output unknown | 4 passed, 0 failed | `scripts/four_state_reset.py --netlist`, run P20v |
 | flat timing, both levels | 0, and each crossing path within its budget | T32 with P22: setup −72.6 ps at SS (TNS −6,166.0 ps; every crossing edge within its setup budget), hold −32.3 ps at SS and −30.8 ps at FF; crossing paths over budget for hold on 3 of 16 edges at SS (partition 0's north and south inputs, partition 2's south inputs) and 3 at FF (partition 0's north and south inputs, partition 3's south outputs into the broadcast FIFO, −16.8 ps) (open); T27: setup −3.9 ps, hold −1.6 ps and −21.7 ps | `scripts/flat_timing.py` on T32's and P22's sign-off parasitics, `runs/top_eco.rst` |
 | top detailed route | 0 violations | T32: 317 after the fifth of the ECO route's six passes (21,027, 5,173, 3,768, 471, 317; 3 hours 52 minutes on 15 threads), taken there; its detailed-route stage 19,596 and 4,509 after two passes; T27: 64 after the ECO route's six (open) | run T32 (flow `90378c5`, ECO route of `97328ca`), T27 (flow `f291940`, ECO of `e81054a`), `runs/top_eco.rst` |
-| top sign-off, both modes | SIGNOFF PASS | no verdict on T32; group by group, each with its own `--out`: logic passes (size, structure, crossings, equiv 6 of 6, rtl 6 of 6), gatesim 24 of 24, corners, parasitics, sdc, constrained, exceptions and clocks pass (port skew 36.0 ps at SS against 55.6 ps, clock-pin slew 30.3 ps at TT), grid, macros, power and ir pass; open on slack (hold), electrical (slew), routing (the router's 317 violations; its check not finished), lvs (29 shorts) and placement's legal item (tool); drc, the function group's bench, coverage and mutants, and the project group not run on T32 | `signoff run --only logic`, `gatesim`, `timing`, `layout` and `lvs` on run T32, `runs/top_eco.rst` |
+| top sign-off, both modes | SIGNOFF PASS | no verdict on T32; group by group, each with its own `--out`: logic passes (size, structure, crossings, equiv 6 of 6, rtl 6 of 6), gatesim 24 of 24, corners, parasitics, sdc, constrained, exceptions and clocks pass (port skew 36.0 ps at SS against 55.6 ps, clock-pin slew 30.3 ps at TT), grid, macros, power and ir pass; open on slack (hold), electrical (slew), routing (295 markers, 253 in the north cap), lvs (29 shorts) and placement's legal item (tool); drc, the function group's bench, coverage and mutants, and the project group not run on T32 | `signoff run --only logic`, `gatesim`, `timing`, `layout` and `lvs` on run T32, `runs/top_eco.rst` |
 | top signed-off timing | 0 | T32: setup +5.1 ps at SS; hold −20.9 ps at SS (46 endpoints), −28.6 ps at TT (127), −30.8 ps at FF (366) (open); T27: setup −1.1 ps, hold −1.6, −15.0 and −21.7 ps | `signoff run --only timing`, runs T32 and T27, `runs/top_eco.rst` |
 | top static IR drop | 2.0% per rail (the top's share of 3%) | T32: 1.90% VDD, 1.56% VSS (passes; estimate: SRAM powers as specified); T27: 1.99% and 1.53% | `signoff run --only layout`, runs T32 and T27, `runs/top_eco.rst` |
 | scan shift through every chain, top | all chains, no SRAM enabled | 8 of 8 chains, 6,309 to 6,314 cells each; none of the 35 SRAMs enabled in 6,514 shift cycles | `scripts/scan_shift.py`, run T32's final database |
@@ -165,12 +165,12 @@ Open items, each in `signoff/pending` where sign-off judges it:
 - Routing: T32's ECO route was taken after the fifth of its six passes with
   317 router violations (273 in the north cap, 23 in the south cap), and
   lvs finds 29 shorts, among them VDD to VSS through two signal nets;
-  sign-off's routing check on T32 had not finished when the session's runs
-  ended (T27, after six passes: 72 markers, 12 lvs shorts). LVS traces the
+  sign-off's routing check finds 295 markers, 108 of them shorts, 253 in
+  the north cap (T27, after six passes: 72 markers, 12 lvs shorts). LVS traces the
   partitions to their pins only, P22's passing run standing for their
   insides. The sixth pass, and more repair passes on the north cap, are
   the next step for routing.
-  Sign-off's placement check runs OpenROAD's `check_placement` for its
+- Sign-off's placement check runs OpenROAD's `check_placement` for its
   legal item, which stops with a range error on the top's fence regions,
   as it does in the flow (without the regions, on a scratch copy, it runs
   clean; on T32's final database with sign-off 1.6d it stops the same
@@ -212,8 +212,7 @@ Open items, each in `signoff/pending` where sign-off judges it:
   the ECO stage's repair 15 minutes on 14 threads, its route of every
   net 3 hours 52 minutes for five passes on 15 threads, the threshold-swap
   stage 8 minutes, the final stage and GDS 1, and sign-off's groups run
-  side by side 3 to 18 minutes each (lvs 11, timing 18), its layout
-  group's routing check not finished after 40 minutes.
+  side by side 3 to 40 minutes each (lvs 11, timing 18, layout 40).
 
 ## Layout
 
